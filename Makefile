@@ -5,9 +5,10 @@ THREADS ?= 6
 BANK_THREADS ?= $(THREADS)
 TOP_THREADS ?= $(THREADS)
 
-.PHONY: all place bench mutants model ci ci-bench ci-bank check-floorplan-bank test-check-floorplan-bank test-placed-checks clean
+.PHONY: all place bumps signoff bench mutants model ci ci-bench ci-bank check-floorplan-bank test-check-floorplan-bank test-placed-checks clean
 
-all: place
+# Build both levels to GDS, the partition first
+all: top-final
 
 # Place both levels, the partition first
 place: bank-views top-place
@@ -22,6 +23,14 @@ bench:
 # Run the testbench with mutants
 mutants:
 	signoff run signoff/hiz_cache.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# Write the bump feed points of the top's power grid into its sign-off configuration
+bumps: $(TOP_BUILD)/2_3_pdn.odb
+	ODB=$(TOP_BUILD)/2_3_pdn.odb OUT=signoff/hiz_cache_bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
+
+# Rebuild both levels to GDS, then run the sign-off command at both levels and the project's own checks
+signoff:
+	THREADS=$(THREADS) bash scripts/run_signoff.sh
 
 # Run the protocol models
 model:

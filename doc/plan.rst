@@ -560,10 +560,13 @@ levels in through the thin M9 from the bumps.
 
 The top carries power on M7 straps over the partitions and on an M8 and M9 mesh.
 It is fed from the flip-chip bumps over the block, whose positions are given to
-sign-off as the feed points. Until the GPU's bump map is available, the bumps are
-taken on a 50 um grid for each rail, and each bump feeds the straps under a 16 um
+sign-off as the feed points. The bumps stand on a 43.2 um square grid, over every
+second pair of M9 straps, with VDD and VSS alternating like a checkerboard, 48
+bumps in all. Each bump feeds its own rail's M9 strap at five points along a 16 um
 pad instead of one point, because M9 is thin enough that a bump's width changes
-the drop. This placement is an assumption.
+the drop. ``make bumps`` writes these points from the power grid into the top's
+sign-off configuration. The bump map is the project's assumption until the GPU's
+own map is available, and the integration notes give it as a requirement.
 
 ==========================  =====  ==========  =============================
 Macro                       Count  Power       Source

@@ -6,8 +6,7 @@ BANK_THREADS ?= 6
 BANK_STAMPS := $(BANK_BUILD)/stamps
 BANK_SCRIPTS := flow/scripts
 
-# Flops without a scan twin join the kit's own list, given on make's command line because the platform sets it
-BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+include flow/hiz_bank/dont_use.mk
 
 BANK_OPENROAD := PROJECT_ROOT=$(CURDIR) BANK_BUILD=$(BANK_BUILD) BANK_THREADS=$(BANK_THREADS) \
   FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit
@@ -21,21 +20,28 @@ $(BANK_OPENROAD) $(BANK_SCRIPTS)/$(1).tcl 2>&1 | tee $(BANK_BUILD)/logs/$(1).log
 endef
 
 # Inputs of each stage, by content
-BANK_SETUP := $(BANK_SCRIPTS)/bank_setup.tcl constraints/hiz_bank_func.sdc flow/bank.mk
+BANK_SETUP := $(BANK_SCRIPTS)/bank_setup.tcl constraints/hiz_bank_func.sdc
 BANK_SYNTH_INPUTS := rtl/hiz_pkg.sv $(sort $(wildcard rtl/bank/*.sv)) flow/hiz_bank/config.mk \
-  flow/hiz_bank/synth.tcl $(BANK_SCRIPTS)/bank_synth_report.tcl constraints/hiz_bank_func.sdc flow/bank.mk
+  flow/hiz_bank/synth.tcl $(BANK_SCRIPTS)/bank_synth_report.tcl constraints/hiz_bank_func.sdc \
+  flow/hiz_bank/dont_use.mk
 BANK_FLOORPLAN_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_floorplan.tcl
 BANK_SCAN_SWAP_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_scan_swap.tcl $(BANK_SCRIPTS)/scan_swap.tcl
 BANK_PDN_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_pdn.tcl
 BANK_PLACE_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_place.tcl
 BANK_STITCH_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_scan_stitch.tcl $(BANK_SCRIPTS)/scan_stitch.tcl
 BANK_REPAIR_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_repair.tcl $(BANK_SCRIPTS)/placed_checks.tcl
+BANK_CTS_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_cts.tcl $(BANK_SCRIPTS)/clock_balance.tcl
+BANK_CTS_REPAIR_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_cts_repair.tcl
+BANK_GLOBAL_ROUTE_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_global_route.tcl
+BANK_DETAIL_ROUTE_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_detail_route.tcl
+BANK_FINISH_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_finish.tcl
+BANK_GDS_INPUTS := $(BANK_SCRIPTS)/stream_gds.sh
 BANK_VIEWS_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_views.tcl
 BANK_PICTURES_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_pictures.tcl
 BANK_EARLY_INPUTS := signoff/hiz_bank.toml signoff/hiz_bank.limits.toml designs/hiz_bank.json \
   constraints/hiz_bank_func.sdc constraints/hiz_bank_shift.sdc
 
-.PHONY: bank-synth bank-floorplan bank-place bank-views bank-pictures bank-early bank-ci bank-clean bank-inputs
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-views bank-pictures bank-early bank-ci bank-clean bank-inputs
 
 # Refresh a stamp only when the content of its inputs changes, so that make reruns exactly the stages affected
 bank-inputs:
@@ -73,9 +79,32 @@ $(BANK_BUILD)/3_2_scan_stitch.odb: $(BANK_BUILD)/3_1_global_place.odb $(BANK_STA
 $(BANK_BUILD)/3_3_place.odb: $(BANK_BUILD)/3_2_scan_stitch.odb $(BANK_STAMPS)/repair.sha
 	$(call bank_stage,bank_repair)
 
-# Abstract and timing views for the top, one corner a session
+# Clock tree and repair with propagated clocks at both corners
+bank-cts: $(BANK_BUILD)/4_2_cts_repair.odb
+$(BANK_BUILD)/4_1_cts.odb: $(BANK_BUILD)/3_3_place.odb $(BANK_STAMPS)/cts.sha
+	$(call bank_stage,bank_cts)
+$(BANK_BUILD)/4_2_cts_repair.odb: $(BANK_BUILD)/4_1_cts.odb $(BANK_STAMPS)/cts_repair.sha
+	$(call bank_stage,bank_cts_repair)
+
+# Global and detailed routing on M2 to M6
+bank-route: $(BANK_BUILD)/5_2_route.odb
+$(BANK_BUILD)/5_1_global_route.odb: $(BANK_BUILD)/4_2_cts_repair.odb $(BANK_STAMPS)/global_route.sha
+	$(call bank_stage,bank_global_route)
+$(BANK_BUILD)/5_2_route.odb: $(BANK_BUILD)/5_1_global_route.odb $(BANK_STAMPS)/detail_route.sha
+	$(call bank_stage,bank_detail_route)
+
+# Fill, final database, netlist, parasitics and GDS
+bank-final: $(BANK_BUILD)/final.gds
+$(BANK_BUILD)/final.odb: $(BANK_BUILD)/5_2_route.odb $(BANK_STAMPS)/finish.sha
+	$(call bank_stage,bank_finish)
+$(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.odb $(BANK_STAMPS)/gds.sha
+	FLOW_HOME=$(FLOW_HOME) bash $(BANK_SCRIPTS)/stream_gds.sh hiz_bank $(BANK_BUILD)/final.def $@.new \
+	  $(BANK_BUILD)/klayout 2>&1 | tee $(BANK_BUILD)/logs/stream_gds.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.new $@
+
+# Abstract, netlist, parasitics and timing views for the top, one corner a session
 bank-views: $(BANK_BUILD)/views/READY
-$(BANK_BUILD)/views/READY: $(BANK_BUILD)/3_3_place.odb $(BANK_STAMPS)/views.sha
+$(BANK_BUILD)/views/READY: $(BANK_BUILD)/final.gds $(BANK_STAMPS)/views.sha
 	rm -f $@
 	mkdir -p $(BANK_BUILD)/logs
 	for corner in SS TT FF; do \

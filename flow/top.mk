@@ -12,7 +12,7 @@ TOP_OPENROAD := TOP_BUILD=$(TOP_BUILD) THREADS=$(TOP_THREADS) FLOW_HOME=$(FLOW_H
 TOP_PICTURE := TOP_BUILD=$(TOP_BUILD) THREADS=$(TOP_THREADS) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
   openroad -gui -no_init -exit
 
-.PHONY: top-synth top-floorplan top-place top-pictures top-early top-early-placed top-ci top-clean top-inputs \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-pictures top-early top-early-placed top-ci top-clean top-inputs \
   check-floorplan test-check-floorplan
 
 # Run one OpenROAD stage script with its log
@@ -22,10 +22,10 @@ $(TOP_OPENROAD) $(TOP_SCRIPTS)/$(1).tcl 2>&1 | tee $(TOP_BUILD)/logs/$(1).log; e
 endef
 
 # Inputs of each stage, by content
-TOP_SETUP := $(TOP_SCRIPTS)/top_setup.tcl constraints/hiz_cache_func.sdc flow/top.mk
+TOP_SETUP := $(TOP_SCRIPTS)/top_setup.tcl constraints/hiz_cache_func.sdc
 TOP_SYNTH_INPUTS := rtl/hiz_pkg.sv $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/bank/*.sv)) \
   flow/hiz_cache/config.mk flow/hiz_cache/synth.tcl $(TOP_SCRIPTS)/synth_summary.tcl constraints/hiz_cache_func.sdc \
-  flow/top.mk
+  flow/hiz_cache/dont_use.mk
 TOP_FLOORPLAN_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_floorplan.tcl $(TOP_BANK_VIEWS)/hiz_bank.lef \
   $(TOP_BANK_VIEWS)/hiz_bank_slow.lib
 TOP_SCAN_SWAP_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_scan_swap.tcl $(TOP_SCRIPTS)/scan_swap.tcl
@@ -33,6 +33,12 @@ TOP_PDN_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_pdn.tcl
 TOP_PLACE_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_place.tcl
 TOP_STITCH_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_scan_stitch.tcl $(TOP_SCRIPTS)/scan_stitch.tcl
 TOP_REPAIR_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_repair.tcl $(TOP_SCRIPTS)/placed_checks.tcl
+TOP_CTS_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/clock_balance.tcl
+TOP_CTS_REPAIR_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_cts_repair.tcl
+TOP_GLOBAL_ROUTE_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_global_route.tcl
+TOP_DETAIL_ROUTE_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_detail_route.tcl
+TOP_FINISH_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_finish.tcl
+TOP_GDS_INPUTS := $(TOP_SCRIPTS)/stream_gds.sh
 TOP_PICTURES_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_pictures.tcl
 
 # Refresh a stamp only when the content of its inputs changes, so that make reruns exactly the stages affected
@@ -43,9 +49,7 @@ $(TOP_STAMPS)/%.sha: top-inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis with ORFS, with the partition as a black box
-# Flops without a scan twin join the kit's own list on make's command line, because the platform sets it. The
-# reset synchronizers keep DFFASRHQNx1, the kit's only flop with an asynchronous clear.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*
+include flow/hiz_cache/dont_use.mk
 top-synth: $(TOP_BUILD)/synth/1_synth.v
 $(TOP_BUILD)/synth/1_synth.v: $(TOP_STAMPS)/synth.sha
 	rm -rf $(TOP_BUILD)/orfs
@@ -76,6 +80,30 @@ $(TOP_BUILD)/3_2_scan_stitch.odb: $(TOP_BUILD)/3_1_global_place.odb $(TOP_STAMPS
 	$(call top_stage,top_scan_stitch)
 $(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/3_2_scan_stitch.odb $(TOP_STAMPS)/repair.sha
 	$(call top_stage,top_repair)
+
+# Clock trunk, trees and repair with propagated clocks at both corners
+top-cts: $(TOP_BUILD)/4_2_cts_repair.odb
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_place.odb $(TOP_STAMPS)/cts.sha
+	$(call top_stage,top_cts)
+$(TOP_BUILD)/4_2_cts_repair.odb: $(TOP_BUILD)/4_1_cts.odb $(TOP_STAMPS)/cts_repair.sha
+	$(call top_stage,top_cts_repair)
+
+# Global and detailed routing on M2 to M7
+top-route: $(TOP_BUILD)/5_2_route.odb
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_2_cts_repair.odb $(TOP_STAMPS)/global_route.sha
+	$(call top_stage,top_global_route)
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_STAMPS)/detail_route.sha
+	$(call top_stage,top_detail_route)
+
+# Fill, final database, netlist, parasitics and the GDS with the partitions' layout
+top-final: $(TOP_BUILD)/final.gds
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_STAMPS)/finish.sha
+	$(call top_stage,top_finish)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BANK_VIEWS)/READY $(TOP_STAMPS)/gds.sha
+	FLOW_HOME=$(FLOW_HOME) bash $(TOP_SCRIPTS)/stream_gds.sh hiz_cache $(CURDIR)/$(TOP_BUILD)/final.def $@.new \
+	  $(CURDIR)/$(TOP_BUILD)/klayout LEF=$(TOP_BANK_VIEWS)/hiz_bank.lef GDS=$(CURDIR)/build/hiz_bank/final.gds \
+	  2>&1 | tee $(TOP_BUILD)/logs/stream_gds.log; test $${PIPESTATUS[0]} -eq 0
+	mv $@.new $@
 
 # Layout pictures
 top-pictures: $(TOP_BUILD)/pictures/placement.png

@@ -1,4 +1,4 @@
-include = "signoff/hiz_cache.limits.toml"
+include = ["signoff/hiz_cache.limits.toml", "signoff/hiz_cache_bumps.toml"]
 design = "design.json"
 
 [files]

@@ -24,6 +24,37 @@ proc read_bank_liberty {corner} {
   read_liberty $lib_dir/fakeram_256x64.lib
 }
 
+# Read both corners that hold and setup repair need, slow first so that it sets the clock tree figures
+proc read_bank_corners {} {
+  global platform_dir
+  define_corners slow fast
+  set lib_dir $platform_dir/lib/NLDM
+  foreach {corner name} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${name}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${name}_nldm_220122.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${name}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${name}_nldm_220123.lib
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${name}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+  }
+}
+
+# Open a stage database after the clock tree, at both corners with propagated clocks
+# The SDC is read with the tree marked built, so that port budgets count from the registers' mean clock arrival.
+proc open_bank_routed_stage {odb} {
+  global platform_dir project_root
+  read_db $odb
+  read_bank_corners
+  set ::clock_tree_built 1
+  read_bank_sdc $project_root/constraints/hiz_bank_func.sdc
+  set_propagated_clock [all_clocks]
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
 # Read the technology and cell LEFs
 proc read_bank_lef {} {
   global platform_dir
@@ -61,4 +92,17 @@ proc bank_status {line} {
   puts $status "[clock format [clock seconds] -format {%Y-%m-%d %H:%M}] $line"
   close $status
   puts "STATUS: $line"
+}
+
+# Name the masters that carry no logic: fill, taps and decap
+proc physical_only_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match DECAP* [$master getName]]} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
 }

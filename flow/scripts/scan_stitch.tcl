@@ -104,7 +104,15 @@ dict for {clock chains} $chains_of {
     set last [expr {($index + 1) * $total / $count - 1}]
     set slice [lmap pair [lrange $insts $first $last] {lindex $pair 1}]
     set start_y [[[$block findBTerm $scan_in] getBBox] yMin]
-    set chain [serpentine $slice $start_y]
+    set path [serpentine $slice $start_y]
+
+    # Keep the flops behind one clock gate together, in the order in which the serpentine meets them
+    # Neighbours on a chain then share a clock branch, so that the shift path needs few hold buffers.
+    set gates {}
+    foreach inst $path {
+      dict lappend gates [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set chain [concat {*}[dict values $gates]]
 
     # Keep a synchronizer's first stage off the chain end
     while {[llength $chain] > 1} {

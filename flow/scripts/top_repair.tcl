@@ -9,19 +9,17 @@ set reports $top_build/reports
 # Keep sub-drive and non-scan cells out of every resize
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG*}
 
-# Buffer every port that switches
-# Case analysis holds scan_en and test_mode in the functional SDC, so buffer_ports leaves them out and each
-# gets its own buffer.
+# Buffer every port that switches and repair slew, capacitance and fanout
+# The functional SDC holds scan_en and test_mode constant, and both commands skip a constant net, which left
+# scan_en's 7,600 loads on one buffer. Their case analysis is lifted around them and restored for setup repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
-foreach port {scan_en test_mode} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -buffer_name ${port}_port_buffer \
-    -net_name ${port}_buffered
-}
-
-# Repair slew, capacitance and fanout, then setup, at placement parasitics
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
+
+# Repair setup at placement parasitics
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_crit_vt_swap
 detailed_placement

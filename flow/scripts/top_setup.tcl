@@ -59,3 +59,46 @@ proc top_status {line} {
   close $status
   puts "STATUS: $line"
 }
+
+# Read both corners that hold and setup repair need, with the partition's view of each
+proc read_top_corners {} {
+  global platform_dir bank_views
+  define_corners slow fast
+  set lib_dir $platform_dir/lib/NLDM
+  foreach {corner name} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${name}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${name}_nldm_220122.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${name}_nldm_211120.lib.gz
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${name}_nldm_220123.lib
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${name}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
+    read_liberty -corner $corner $bank_views/hiz_bank_${corner}.lib
+  }
+}
+
+# Open a stage database after the clock tree, at both corners with propagated clocks
+proc open_top_routed_stage {odb} {
+  global platform_dir
+  read_db $odb
+  read_top_corners
+  set ::clock_tree_built 1
+  read_top_sdc constraints/hiz_cache_func.sdc
+  set_propagated_clock [all_clocks]
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Name the masters that carry no logic: fill, taps and decap
+proc physical_only_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match DECAP* [$master getName]]} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}

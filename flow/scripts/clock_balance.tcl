@@ -1,0 +1,65 @@
+# Clock leaf balancing
+
+# The tree builder balances the branches behind clock gates against the free-running ones only coarsely, which
+# left about 100 ps between neighbouring registers. Each round measures the mean clock arrival of the registers
+# on every leaf net and delays the early leaves by one buffer each, until every leaf is within the window below
+# the target. The target is a high percentile of the register arrivals before the first round, and stays fixed,
+# because a delayed leaf also moves the percentile. Needs: balance_clock, balance_window_ps,
+# balance_percentile, balance_rounds, balance_cell.
+foreach variable {balance_clock balance_window_ps balance_percentile balance_rounds balance_cell} {
+  if {![info exists $variable]} { error "clock_balance.tcl needs $variable" }
+}
+
+# Return the mean clock arrival in ps of the registers on each leaf net, and all the arrivals
+proc leaf_arrivals {clock} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+  set leaves {}
+  set all {}
+  dict for {pin corners} $latencies {
+    set time [expr {[lindex [dict values $corners] 0] * 1e12}]
+    lappend all $time
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $time
+  }
+  set means {}
+  dict for {net times} $leaves {
+    dict set means $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return [list $means [lsort -real $all]]
+}
+
+set block [ord::get_db_block]
+set balance_added 0
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  lassign [leaf_arrivals $balance_clock] means all
+  if {$round == 1} {
+    set target [lindex $all [expr {int($balance_percentile / 100.0 * ([llength $all] - 1))}]]
+  }
+  set early {}
+  dict for {net mean} $means {
+    if {$mean < $target - $balance_window_ps} { lappend early $net }
+  }
+  puts [format "Balance round %d: registers %.1f to %.1f ps, target %.1f ps, %d of %d leaves early" $round \
+    [lindex $all 0] [lindex $all end] $target [llength $early] [dict size $means]]
+  if {![llength $early]} break
+
+  # Delay each early leaf by one buffer beside its driver
+  foreach name $early {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $balance_cell -net [get_nets $name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_balance_${round}_$balance_added -net_name clock_balance_${round}_$balance_added
+    incr balance_added
+  }
+  detailed_placement
+}
+estimate_parasitics -placement
+lassign [leaf_arrivals $balance_clock] means all
+puts [format "Balanced with %d buffers: registers %.1f to %.1f ps" $balance_added [lindex $all 0] [lindex $all end]]

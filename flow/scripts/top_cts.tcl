@@ -1,0 +1,188 @@
+# Top-level clock trunk and trees
+
+source flow/scripts/top_setup.tcl
+open_top_stage $top_build/3_3_place.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $top_build/reports
+file mkdir $reports
+set_wire_rc -clock -layer M5
+
+# Strengthen the clock gates
+# Synthesis leaves ICGx1 in RVT, which is slow to drive the first buffer of a gated tree at SS.
+set icg_master [$db findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} { $inst swapMaster $icg_master }
+}
+
+# Place a buffer of the trunk and return its output net
+proc trunk_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Find the centre of the cross between the four partitions
+set bank_boxes {}
+foreach index {0 1 2 3} {
+  lappend bank_boxes [[$block findInst u_bank$index] getBBox]
+}
+set centre_x [expr {([[lindex $bank_boxes 0] xMax] + [[lindex $bank_boxes 1] xMin]) / 2.0 / $dbu}]
+set centre_y [expr {([[lindex $bank_boxes 0] yMax] + [[lindex $bank_boxes 2] yMin]) / 2.0 / $dbu}]
+set arm_west [expr {[[$block getCoreArea] xMin] / double($dbu) + 2.0}]
+puts [format "Clock root at %.1f %.1f um" $centre_x $centre_y]
+
+# Lay the trunk from the south-west clock pin to the centre
+# The pin's wire climbs over the south-west partition on M7 to the west end of the horizontal arm, and the
+# buffers then follow the arm to the centre, about 42 um apart. Nothing taps the trunk before the root, so the
+# near partitions are not clocked early.
+set clock_net [$block findNet core_clk]
+set sinks [$clock_net getITerms]
+set trunk_step 42.0
+set stops [expr {int(ceil(($centre_x - $arm_west) / $trunk_step))}]
+set net $clock_net
+for {set stop 0} {$stop < $stops} {incr stop} {
+  set x [expr {$arm_west + $stop * ($centre_x - $arm_west) / $stops}]
+  set net [trunk_buffer clock_trunk_$stop BUFx16f_ASAP7_75t_L $x $centre_y $net]
+}
+set root_net [trunk_buffer clock_root BUFx24_ASAP7_75t_L [expr {$centre_x - 2.0}] $centre_y $net]
+puts "Trunk of $stops buffers and the root"
+
+# Hang the partitions on the root and the top's registers on a branch of their own
+# The branch starts at a buffer beside the root, so that its delay chain can be set after the tree is built.
+set branch_net [trunk_buffer clock_top_branch BUFx12f_ASAP7_75t_L [expr {$centre_x + 2.0}] $centre_y $root_net]
+set regfile_clock_pins {}
+set bank_clock_pins {}
+foreach iterm $sinks {
+  set master [[$iterm getInst] getMaster]
+  $iterm disconnect
+  if {[$master getName] eq "hiz_bank"} {
+    $iterm connect $root_net
+    lappend bank_clock_pins $iterm
+  } elseif {[$master getName] eq "fakeregfile_64x64"} {
+    lappend regfile_clock_pins $iterm
+  } else {
+    $iterm connect $branch_net
+  }
+}
+puts "Partition clock pins on the root: [llength $bank_clock_pins]; register file clock pins held: [llength $regfile_clock_pins]"
+
+# List the clock nets that need trees: the top branch, the fabric clock and every gated net
+set tree_nets [list [$branch_net getName] fabric_clk]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
+# Build the trees below the trunk
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG*}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
+
+# Hang each register file clock pin on the nearest leaf of the top branch
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*clock_top_branch_net* [$inst getName]]} { lappend leaves $inst }
+}
+if {![llength $leaves]} { error "no leaf buffer of the top branch found" }
+foreach iterm $regfile_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect [[$best findITerm Y] getNet]
+  puts [format "%s clock from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+detailed_placement
+global_connect
+
+# Read the partition's insertion delay from its slow view
+set lib_file [open $bank_views/hiz_bank_slow.lib]
+set lib_text [read $lib_file]
+close $lib_file
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $lib_text -> bank_insertion]} {
+  error "the partition's slow view gives no clock tree path"
+}
+puts "Partition insertion delay at SS: $bank_insertion ps"
+
+# Measure the mean clock arrival of the top's registers and of the partitions' registers
+# A partition's registers are clocked at its pin's arrival plus the insertion delay of its view.
+proc top_register_mean {} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set total 0.0
+  dict for {pin corners} $latencies {
+    set total [expr {$total + [lindex [dict values $corners] 0]}]
+  }
+  return [expr {$total / [dict size $latencies] * 1e12}]
+}
+proc bank_pin_mean {} {
+  set total 0.0
+  set pins [get_pins {u_bank*/core_clk}]
+  foreach pin $pins {
+    set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
+    set total [expr {$total + [lindex [dict values $corners] 0]}]
+  }
+  return [expr {$total / [llength $pins] * 1e12}]
+}
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set top_mean [top_register_mean]
+set bank_mean [expr {[bank_pin_mean] + $bank_insertion}]
+puts [format "Mean clock arrival: top registers %.1f ps, partition registers %.1f ps" $top_mean $bank_mean]
+
+# Delay the top branch by buffers beside the root until its registers match the partitions'
+set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
+set chain 0
+while {$bank_mean - $top_mean > 12.0 && $chain < 12} {
+  set inst [odb::dbInst_create $block $chain_master clock_top_delay_$chain]
+  $inst setLocation [expr {round(($centre_x + 2.0) * $dbu)}] [expr {round(($centre_y - 1.0) * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set driver [$block findInst clock_top_branch]
+  set input [[$driver findITerm A] getNet]
+  set net [odb::dbNet_create $block clock_top_delay_${chain}_net]
+  $net setSigType CLOCK
+  [$driver findITerm A] disconnect
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  [$driver findITerm A] connect $net
+  incr chain
+  detailed_placement
+  estimate_parasitics -placement
+  set top_mean [top_register_mean]
+  puts [format "Delay buffer %d: top registers %.1f ps" $chain $top_mean]
+}
+global_connect
+
+# Report the trees with the partitions' registers at their pins
+set ::clock_tree_built 1
+read_top_sdc constraints/hiz_cache_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_latency > $reports/cts_latency.rpt
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "After the tree: setup %.1f ps, hold %.1f ps, %d delay buffers, top %.1f ps against partitions %.1f ps" \
+  $setup $hold $chain $top_mean $bank_mean]
+
+write_db $top_build/4_1_cts.odb
+top_status [format "cts: trunk of %d buffers, %d delay buffers, setup %.1f ps, hold %.1f ps at SS" \
+  $stops $chain $setup $hold]

@@ -1,0 +1,46 @@
+# Top-level global routing and repair
+
+source flow/scripts/top_setup.tcl
+open_top_routed_stage $top_build/4_2_cts_repair.odb
+set reports $top_build/reports
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG*}
+
+# Route signals on M2 to M7, the clock on M4 to M7
+# M1 holds the rails and cell pins only. The lower layers keep a quarter of their tracks free for the
+# detailed router's pin access.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -congestion_report_file $reports/grt_overflow.rpt -verbose
+
+# Repair with global-route parasitics
+estimate_parasitics -global_routing
+puts [format "At global route: setup %.1f ps, hold %.1f ps" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15
+
+# Legalize and reroute the nets that moved
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_overflow_repaired.rpt
+
+# Check antennas by the technology's rules
+repair_antennas
+check_antennas
+
+# Report slack at global route
+estimate_parasitics -global_routing
+set timing $reports/grt_timing.rpt
+report_tns > $timing
+report_worst_slack -max >> $timing
+report_worst_slack -min >> $timing
+report_checks -path_delay max -group_path_count 10 -digits 1 >> $timing
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+
+write_db $top_build/5_1_global_route.odb
+top_status [format "global route, setup %.1f ps, hold %.1f ps" $setup $hold]

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# Sign-off of both levels and the project's own checks
+# Every step runs even when an earlier one fails, so that one run shows every miss; the summary ends the run.
+set -uo pipefail
+
+threads=${THREADS:-8}
+summary=build/signoff/summary.txt
+mkdir -p build/signoff build/checks
+: > "$summary"
+
+# Run one step, log it and record its result
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  "$@" > "build/checks/$name.log" 2>&1
+  local status=$?
+  local last
+  last=$(grep -E '^(PASS|FAIL|SIGNOFF)' "build/checks/$name.log" | tail -1)
+  [ -n "$last" ] || last="(exit $status)"
+  printf '%-18s %-5s %s\n' "$name" "$([ $status -eq 0 ] && echo ok || echo FAIL)" "$last" | tee -a "$summary"
+  return $status
+}
+
+# Build both levels to GDS
+step build make --no-print-directory THREADS="$threads" bank-views top-final || true
+
+# Run the sign-off command at each level, the partition first
+step signoff_bank signoff run signoff/hiz_bank.toml -j "$threads" || true
+step signoff_top signoff run signoff/hiz_cache.toml -j "$threads" || true
+
+# Run the project's own checks
+step scan_shift bash scripts/scan_shift.sh || true
+step four_state bash scripts/four_state.sh || true
+step flat_timing bash scripts/flat_timing.sh || true
+step clock_tree bash scripts/clock_tree.sh || true
+step utilization env ODB=build/hiz_bank/3_3_place.odb openroad -no_init -exit scripts/check_utilization.tcl || true
+step channels env ODB=build/hiz_cache/final.odb openroad -no_init -exit scripts/check_channels.tcl || true
+step slvt_bank env ODB=build/hiz_bank/final.odb openroad -no_init -exit scripts/check_slvt.tcl || true
+step slvt_top env ODB=build/hiz_cache/final.odb openroad -no_init -exit scripts/check_slvt.tcl || true
+step pin_tracks env ODB=build/hiz_cache/final.odb openroad -no_init -exit scripts/check_pin_tracks.tcl || true
+step latency_per_bank env LATENCY_BUILD=build/latency THREADS="$threads" bash scripts/latency_per_bank.sh || true
+
+# Judge the run
+echo "=== summary"
+cat "$summary"
+if grep -q ' FAIL ' "$summary"; then
+  echo "make signoff: some steps failed"
+  exit 1
+fi
+echo "make signoff: every step passed"
