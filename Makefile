@@ -5,7 +5,9 @@ THREADS ?= 6
 BANK_THREADS ?= $(THREADS)
 TOP_THREADS ?= $(THREADS)
 
-.PHONY: all place bumps signoff bench mutants model ci ci-bench ci-bank check-floorplan-bank test-check-floorplan-bank test-placed-checks clean
+.PHONY: all place bumps signoff bench mutants coverage-bank model ci scan-shift four-state flat-timing utilization channels slvt \
+  pin-tracks latency-per-bank test-scan-shift test-four-state test-utilization test-slvt test-channels test-pin-tracks \
+  test-latency-per-bank ci-bench ci-bank check-floorplan-bank test-check-floorplan-bank test-placed-checks clean
 
 # Build both levels to GDS, the partition first
 all: top-final
@@ -20,9 +22,13 @@ include flow/top.mk
 bench:
 	signoff run signoff/hiz_cache.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
-# Run the testbench with mutants
+# Run the testbench with mutants and coverage
 mutants:
-	signoff run signoff/hiz_cache.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run signoff/hiz_cache.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/mutants
+
+# Run the partition's coverage on the top's bench
+coverage-bank:
+	signoff run signoff/hiz_bank.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/coverage_bank
 
 # Write the bump feed points of the top's power grid into its sign-off configuration
 bumps: $(TOP_BUILD)/2_3_pdn.odb
@@ -48,15 +54,64 @@ test-check-floorplan-bank: $(BANK_BUILD)/3_3_place.odb
 test-placed-checks: $(BANK_BUILD)/3_3_place.odb
 	BANK_BUILD=$(BANK_BUILD) bash tests/cases/placed_checks_faults.sh
 
-# Run what continuous integration checks: the bench with mutants beside the partition's flow, then the top's constraints
-ci-bench: mutants
+# Project checks of the targets that the sign-off command does not measure
+scan-shift: $(BANK_BUILD)/final.odb $(TOP_BUILD)/final.odb
+	THREADS=$(THREADS) bash scripts/scan_shift.sh $(BANK_BUILD)/final.v $(TOP_BUILD)/final.v
 
-ci-bank: bank-ci check-floorplan-bank test-check-floorplan-bank test-placed-checks
+four-state:
+	bash scripts/four_state.sh
+
+flat-timing: $(BANK_BUILD)/final.odb $(TOP_BUILD)/final.odb
+	THREADS=$(THREADS) bash scripts/flat_timing.sh
+
+utilization: $(BANK_BUILD)/3_3_place.odb
+	ODB=$(BANK_BUILD)/3_3_place.odb openroad -no_init -exit scripts/check_utilization.tcl
+
+channels: $(TOP_BUILD)/final.odb
+	ODB=$(TOP_BUILD)/final.odb openroad -no_init -exit scripts/check_channels.tcl
+
+slvt: $(BANK_BUILD)/final.odb $(TOP_BUILD)/final.odb
+	ODB=$(BANK_BUILD)/final.odb openroad -no_init -exit scripts/check_slvt.tcl
+	ODB=$(TOP_BUILD)/final.odb openroad -no_init -exit scripts/check_slvt.tcl
+
+pin-tracks: $(TOP_BUILD)/final.odb
+	ODB=$(TOP_BUILD)/final.odb openroad -no_init -exit scripts/check_pin_tracks.tcl
+
+latency-per-bank:
+	LATENCY_BUILD=build/latency THREADS=$(THREADS) bash scripts/latency_per_bank.sh
+
+# Show that each project check fails on a bad input
+test-scan-shift: $(BANK_BUILD)/final.odb
+	BANK_NETLIST=$(BANK_BUILD)/final.v bash tests/cases/scan_shift_broken_chain.sh
+
+test-four-state:
+	bash tests/cases/four_state_x_control.sh
+
+test-utilization: $(BANK_BUILD)/3_3_place.odb
+	BANK_BUILD=$(BANK_BUILD) bash tests/cases/check_utilization_core.sh
+
+test-slvt: $(BANK_BUILD)/3_3_place.odb
+	BANK_BUILD=$(BANK_BUILD) bash tests/cases/check_slvt_swap.sh
+
+test-channels: $(TOP_BUILD)/3_3_place.odb
+	TOP_BUILD=$(TOP_BUILD) bash tests/cases/check_channels_wide.sh
+
+test-pin-tracks: $(TOP_BUILD)/3_3_place.odb
+	TOP_BUILD=$(TOP_BUILD) bash tests/cases/check_pin_tracks_shift.sh
+
+test-latency-per-bank:
+	bash tests/cases/latency_per_bank_uneven.sh
+
+# Run what continuous integration checks: the bench with mutants beside the partition's flow, then the top's constraints
+ci-bench: mutants coverage-bank
+
+ci-bank: bank-ci check-floorplan-bank test-check-floorplan-bank test-placed-checks utilization test-utilization \
+  test-slvt four-state test-four-state test-latency-per-bank
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-bench ci-bank
 	$(MAKE) --no-print-directory top-early
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: every step passed"
 
 clean:
 	rm -rf build/*

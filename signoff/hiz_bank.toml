@@ -48,3 +48,15 @@ load_ff = 10.0
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+# Coverage exclusions: code that no input sequence at the ports can reach
+
+[[coverage.exclude]]
+module = "hiz_bank_command"
+text = ["end else if (command[CMD_INVALIDATE]) begin"]
+reason = "the else arm ends a command that has neither FLUSH nor INVALIDATE set, but the top raises cfg_cmd_valid only for a CMD write with one of them set"
+
+[[coverage.exclude]]
+module = "hiz_fill_control"
+text = ["if (write_issue) begin"]
+reason = "the bank's scheduler gives a fill write the highest priority, so write_issue is high in every FILL_WRITE cycle and the fill never waits there"

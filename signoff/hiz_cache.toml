@@ -65,3 +65,20 @@ reason = "address and write data held by the fabric side from before the request
 scheme = "qualified"
 from = ["u_config_core.read_data*"]
 reason = "read data held by the core side while the acknowledge is high"
+
+# Coverage exclusions: code that no input sequence at the ports can reach
+
+[[coverage.exclude]]
+module = "hiz_bank_command"
+text = ["end else if (command[CMD_INVALIDATE]) begin"]
+reason = "the else arm ends a command that has neither FLUSH nor INVALIDATE set, but the top raises cfg_cmd_valid only for a CMD write with one of them set"
+
+[[coverage.exclude]]
+module = "hiz_fill_control"
+text = ["if (write_issue) begin"]
+reason = "the bank's scheduler gives a fill write the highest priority, so write_issue is high in every FILL_WRITE cycle and the fill never waits there"
+
+[[coverage.exclude]]
+module = "hiz_config_ahb"
+text = ["default: begin"]
+reason = "the state register has three bits for five states, and the default arm only recovers from the three unused codes"

@@ -148,6 +148,7 @@ module hiz_cache_tb;
   int core_high_edges;
   bit core_active;
   bit core_quiet;
+  int reset_stages;
 
   hiz_axi_memory memory (
     .clk(core_clk),
@@ -247,17 +248,27 @@ module hiz_cache_tb;
   localparam int AHB_ERROR = 1;
   localparam int AHB_ABANDONED = 2;
   localparam int AHB_TIMEOUT = 3;
+
+  typedef struct {
+    bit write;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [2:0] size;
+    int limit;
+  } ahb_request_t;
+
+  typedef struct {
+    int status;
+    bit [31:0] data;
+  } ahb_result_t;
+
   ahb_state_t ahb_state;
-  bit ahb_go;
+  ahb_request_t ahb_requests [$];
+  ahb_result_t ahb_results [$];
+  ahb_request_t ahb_current;
+  ahb_request_t ahb_next;
   bit ahb_busy;
-  bit ahb_done;
-  bit ahb_request_write;
-  bit [11:0] ahb_request_address;
-  bit [31:0] ahb_request_data;
-  bit [2:0] ahb_request_size;
-  int ahb_request_limit;
-  bit [31:0] ahb_read_data;
-  int ahb_status;
+  bit ahb_next_busy;
   int ahb_wait_cycles;
   bit ahb_error_first;
   longint fabric_cycle;
@@ -322,6 +333,7 @@ module hiz_cache_tb;
     core_high_edges = 0;
     core_active = 0;
     core_quiet = 0;
+    reset_stages = 2;
     for (int p = 0; p < 2; p++) begin
       test_valid[p] = 0;
       test_data[p] = '0;
@@ -362,11 +374,8 @@ module hiz_cache_tb;
     ahb_hsize = 3'd2;
     ahb_hwdata = '0;
     ahb_state = AHB_IDLE;
-    ahb_go = 0;
     ahb_busy = 0;
-    ahb_done = 0;
-    ahb_status = AHB_OKAY;
-    ahb_read_data = '0;
+    ahb_next_busy = 0;
     ahb_error_first = 0;
     ahb_wait_cycles = 0;
     fabric_cycle = 0;
@@ -603,9 +612,10 @@ module hiz_cache_tb;
       core_low_edges = 0;
     end
     // Outputs are judged from the third edge in reset, because at power-on the
-    // synchronizer itself may only be reset by the first edge.
-    core_quiet = (!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= 2 && cycle > core_high_edges);
-    core_active = core_rst_n && core_high_edges >= 3;
+    // synchronizer itself may only be reset by the first edge. In test mode the logic
+    // leaves reset at the first edge after the pin rises.
+    core_quiet = (!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_high_edges <= reset_stages && cycle > core_high_edges);
+    core_active = core_rst_n && core_high_edges > reset_stages;
 
     // check outputs held in reset
     if (core_quiet) begin
@@ -620,12 +630,12 @@ module hiz_cache_tb;
                                       axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready));
       end
     end
-    if (core_active && core_high_edges >= 4 && (!axi_rready || !axi_bready)) begin
+    if (core_active && core_high_edges > reset_stages + 1 && (!axi_rready || !axi_bready)) begin
       report_error(cycle, $sformatf("axi_rready %0d axi_bready %0d out of reset", axi_rready, axi_bready));
     end
 
     // check the first edge after reset
-    if (core_rst_n && core_high_edges == 3 && cycle > 3) begin
+    if (core_rst_n && core_high_edges == reset_stages + 1 && cycle > 3) begin
       if ((test_valid[0] && !test_ready[0]) || (test_valid[1] && !test_ready[1]) || (upd_valid && !upd_ready)) begin
         report_error(cycle, "a request offered in the first cycle after core reset was not taken");
       end
@@ -707,8 +717,41 @@ module hiz_cache_tb;
     end
   end
 
+  // put an address phase on the bus
+  task automatic ahb_drive_address(ahb_request_t request);
+    ahb_hsel <= 1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= request.address;
+    ahb_hwrite <= request.write;
+    ahb_hsize <= request.size;
+  endtask
+
+  // Start the data phase of the current transfer. A queued request puts its address phase on
+  // the bus at once, so that it is taken at the edge that ends this data phase.
+  task automatic ahb_start_data();
+    ahb_hwdata <= ahb_current.write ? ahb_current.data : 32'h0;
+    ahb_wait_cycles = 0;
+    ahb_error_first = 0;
+    if (ahb_requests.size() > 0) begin
+      ahb_next = ahb_requests.pop_front();
+      ahb_next_busy = 1;
+      ahb_drive_address(ahb_next);
+    end else begin
+      ahb_hsel <= 0;
+      ahb_htrans <= 2'b00;
+    end
+  endtask
+
+  function automatic void ahb_end(int status, bit [31:0] data);
+    ahb_result_t result;
+    result.status = status;
+    result.data = data;
+    ahb_results.push_back(result);
+  endfunction
+
   // run the AHB master on the fabric clock
   always @(posedge fabric_clk) begin
+    string what;
     fabric_cycle++;
     if (!fabric_rst_n) begin
       fabric_low_edges++;
@@ -719,9 +762,12 @@ module hiz_cache_tb;
       ahb_hsel <= 0;
       ahb_htrans <= 2'b00;
       if (ahb_busy) begin
-        ahb_status = AHB_ABANDONED;
+        ahb_end(AHB_ABANDONED, 32'h0);
         ahb_busy = 0;
-        ahb_done = 1;
+      end
+      if (ahb_next_busy) begin
+        ahb_end(AHB_ABANDONED, 32'h0);
+        ahb_next_busy = 0;
       end
       ahb_state = AHB_IDLE;
     end else begin
@@ -732,26 +778,19 @@ module hiz_cache_tb;
       if (fabric_high_edges <= 2 && fabric_cycle > fabric_high_edges && !ahb_hreadyout) begin
         report_error(cycle, "hreadyout low while the fabric domain leaves reset");
       end
+      what = $sformatf("AHB %s of %03h", ahb_current.write ? "write" : "read", ahb_current.address);
       case (ahb_state)
         AHB_IDLE: begin
-          if (ahb_go && fabric_high_edges >= 2) begin
-            ahb_go = 0;
+          if (ahb_requests.size() > 0 && fabric_high_edges >= 2) begin
+            ahb_current = ahb_requests.pop_front();
             ahb_busy = 1;
-            ahb_hsel <= 1;
-            ahb_htrans <= 2'b10;
-            ahb_haddr <= ahb_request_address;
-            ahb_hwrite <= ahb_request_write;
-            ahb_hsize <= ahb_request_size;
+            ahb_drive_address(ahb_current);
             ahb_state = AHB_ADDRESS;
           end
         end
         AHB_ADDRESS: begin
           if (ahb_hreadyout) begin
-            ahb_hsel <= 0;
-            ahb_htrans <= 2'b00;
-            ahb_hwdata <= ahb_request_write ? ahb_request_data : 32'h0;
-            ahb_wait_cycles = 0;
-            ahb_error_first = 0;
+            ahb_start_data();
             ahb_state = AHB_DATA;
           end
         end
@@ -759,24 +798,33 @@ module hiz_cache_tb;
           ahb_wait_cycles++;
           if (ahb_hreadyout) begin
             if (ahb_hresp && !ahb_error_first) begin
-              report_error(cycle, $sformatf("AHB %s of %03h ended with a one-cycle ERROR", ahb_request_write ? "write" : "read", ahb_request_address));
+              report_error(cycle, $sformatf("%s ended with a one-cycle ERROR", what));
             end
             if (!ahb_hresp && ahb_error_first) begin
-              report_error(cycle, $sformatf("AHB %s of %03h started an ERROR response but ended OKAY", ahb_request_write ? "write" : "read", ahb_request_address));
+              report_error(cycle, $sformatf("%s started an ERROR response but ended OKAY", what));
             end
-            ahb_status = ahb_hresp ? AHB_ERROR : AHB_OKAY;
-            ahb_read_data = ahb_hrdata;
-            ahb_busy = 0;
-            ahb_done = 1;
+            ahb_end(ahb_hresp ? AHB_ERROR : AHB_OKAY, ahb_hrdata);
             ahb_transfers++;
-            ahb_state = AHB_IDLE;
+            if (ahb_next_busy) begin
+              ahb_current = ahb_next;
+              ahb_next_busy = 0;
+              ahb_start_data();
+            end else begin
+              ahb_busy = 0;
+              ahb_state = AHB_IDLE;
+            end
           end else begin
             ahb_error_first = ahb_hresp;
-            if (ahb_wait_cycles > ahb_request_limit) begin
-              report_error(cycle, $sformatf("AHB %s of %03h not done after %0d fabric cycles", ahb_request_write ? "write" : "read", ahb_request_address, ahb_wait_cycles));
-              ahb_status = AHB_TIMEOUT;
+            if (ahb_wait_cycles > ahb_current.limit) begin
+              report_error(cycle, $sformatf("%s not done after %0d fabric cycles", what, ahb_wait_cycles));
+              ahb_end(AHB_TIMEOUT, 32'h0);
+              if (ahb_next_busy) begin
+                ahb_end(AHB_TIMEOUT, 32'h0);
+              end
+              ahb_hsel <= 0;
+              ahb_htrans <= 2'b00;
               ahb_busy = 0;
-              ahb_done = 1;
+              ahb_next_busy = 0;
               ahb_state = AHB_IDLE;
             end
           end
@@ -817,26 +865,43 @@ module hiz_cache_tb;
   endtask
 
   // start and finish AHB transfers
-  task automatic ahb_start(bit write, bit [11:0] address, bit [31:0] data, bit [2:0] size, int limit);
-    while (ahb_busy || ahb_go) begin
+  function automatic ahb_request_t ahb_request(bit write, bit [11:0] address, bit [31:0] data, bit [2:0] size, int limit);
+    ahb_request_t request;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.size = size;
+    request.limit = limit;
+    return request;
+  endfunction
+
+  task automatic ahb_wait_idle();
+    while (ahb_busy || ahb_requests.size() > 0) begin
       @(posedge fabric_clk);
     end
-    ahb_request_write = write;
-    ahb_request_address = address;
-    ahb_request_data = data;
-    ahb_request_size = size;
-    ahb_request_limit = limit;
-    ahb_done = 0;
-    ahb_go = 1;
+    ahb_results.delete();
+  endtask
+
+  task automatic ahb_start(bit write, bit [11:0] address, bit [31:0] data, bit [2:0] size, int limit);
+    ahb_wait_idle();
+    ahb_requests.push_back(ahb_request(write, address, data, size, limit));
+  endtask
+
+  // start two transfers with the second address phase inside the first data phase
+  task automatic ahb_start_pair(ahb_request_t first, ahb_request_t second);
+    ahb_wait_idle();
+    ahb_requests.push_back(first);
+    ahb_requests.push_back(second);
   endtask
 
   task automatic ahb_finish(output int status, output bit [31:0] data);
-    while (!ahb_done) begin
+    ahb_result_t result;
+    while (ahb_results.size() == 0) begin
       @(posedge fabric_clk);
     end
-    ahb_done = 0;
-    status = ahb_status;
-    data = ahb_read_data;
+    result = ahb_results.pop_front();
+    status = result.status;
+    data = result.data;
   endtask
 
   task automatic ahb_transfer(bit write, bit [11:0] address, bit [31:0] data, bit [2:0] size, int limit, output int status, output bit [31:0] read_data);
@@ -1234,7 +1299,7 @@ module hiz_cache_tb;
     int lengths [6] = '{1, 3, 10, 2, 7, 5};
     int phases [6] = '{13, 37, 61, 89, 25, 72};
     quad_t quads [$];
-    $display("INFO run core_reset covers: core reset in mid-traffic, request in the first cycle after, reads and a split write outstanding (DR-6, DR-7 reset part), registers after reset");
+    $display("INFO run core_reset covers: core reset in mid-traffic, request in the first cycle after, reads and a split write outstanding (DR-6, DR-7 reset part), registers after reset, reset in test mode");
     clear_pools();
     add_region(0, 0, 32, 8, 0);
     for (int bank = 0; bank < 4; bank++) begin
@@ -1271,6 +1336,21 @@ module hiz_cache_tb;
       expect_register(REG_CTRL, 32'h0, "CTRL after core reset");
       expect_register(REG_STATUS, 32'h0, "STATUS after core reset");
     end
+
+    // Reset in test mode, where the pin drives the reset without the synchronizer, so that
+    // a request offered in the cycle after the pin rises is taken at the next edge.
+    $display("INFO cycle %0d: core reset in test mode, synchronizers bypassed", cycle);
+    test_mode = 1;
+    reset_stages = 0;
+    for (int i = 0; i < 2; i++) begin
+      wait_cycles(200);
+      pulse_core_reset(3 * i + 2, 40 + 30 * i);
+      wait_core_active();
+      wait_cycles(100);
+      expect_register(REG_CTRL, 32'h0, "CTRL after core reset in test mode");
+    end
+    test_mode = 0;
+    reset_stages = 2;
     stop_traffic();
     check_counters("core_reset");
     flush_and_compare("core_reset");
@@ -1361,8 +1441,9 @@ module hiz_cache_tb;
   task automatic run_ahb_crossing();
     int status;
     bit [31:0] value;
+    int errors;
     quad_t quads [$];
-    $display("INFO run ahb_crossing covers: AHB transfers during core reset, core resets of 1 to 10 edges after an executed write, short core reset after a CMD write (DR-8)");
+    $display("INFO run ahb_crossing covers: AHB transfers during core reset, core resets of 1 to 10 edges after an executed write, short core reset after a CMD write (DR-8), back-to-back transfers, core reset during back-to-back reads");
     model.strict_enabled = 0;
 
     // send transfers during core reset
@@ -1450,8 +1531,59 @@ module hiz_cache_tb;
       end
       expect_register(REG_STATUS, 32'h0, "STATUS after a core reset that followed a flush");
     end
+
+    // Start each second transfer at the edge that ends the first, while the first one's
+    // acknowledge is still high.
+    $display("INFO cycle %0d: back-to-back AHB transfers", cycle);
+    transfer_pair("CTRL write then read", ahb_request(1, REG_CTRL, 32'h2, 3'd2, 200), AHB_OKAY, ahb_request(0, REG_CTRL, 32'h0, 3'd2, 200), AHB_OKAY, 32'h2);
+    transfer_pair("STATUS then CTRL", ahb_request(0, REG_STATUS, 32'h0, 3'd2, 200), AHB_OKAY, ahb_request(0, REG_CTRL, 32'h0, 3'd2, 200), AHB_OKAY, 32'h2);
+    transfer_pair("unused offset then CTRL", ahb_request(0, 12'h044, 32'h0, 3'd2, 200), AHB_ERROR, ahb_request(0, REG_CTRL, 32'h0, 3'd2, 200), AHB_OKAY, 32'h2);
+    transfer_pair("BASE_LO write then read", ahb_request(1, REG_BASE_LO, 32'h0003_7000, 3'd2, 200), AHB_OKAY, ahb_request(0, REG_BASE_LO, 32'h0, 3'd2, 200), AHB_OKAY, 32'h0003_7000);
+    transfer_pair("BASE_LO and CTRL writes", ahb_request(1, REG_BASE_LO, 32'h0, 3'd2, 200), AHB_OKAY, ahb_request(1, REG_CTRL, 32'h0, 3'd2, 200), AHB_OKAY, 32'h0);
+    expect_register(REG_BASE_LO, 32'h0, "BASE_LO after back-to-back writes");
+    expect_register(REG_CTRL, 32'h0, "CTRL after back-to-back writes");
+
+    // Reset the core at every point of two back-to-back reads. A read that ends OKAY returns
+    // CTRL from before or after the reset.
+    errors = 0;
+    for (int delay = 3; delay <= 14; delay++) begin
+      register_write(REG_CTRL, 32'h1);
+      ahb_start_pair(ahb_request(0, REG_CTRL, 32'h0, 3'd2, 60), ahb_request(0, REG_CTRL, 32'h0, 3'd2, 60));
+      wait_fabric(delay);
+      pulse_core_reset(16, 10 * (delay % 8) + 5);
+      for (int i = 0; i < 2; i++) begin
+        ahb_finish(status, value);
+        if (status == AHB_ERROR) begin
+          errors++;
+        end else if (status != AHB_OKAY || (value != 32'h1 && value != 32'h0)) begin
+          report_error(cycle, $sformatf("read %0d of a back-to-back pair cut by a core reset ended with status %0d data %08h", i, status, value));
+        end
+      end
+      wait_core_active();
+      wait_cycles(10);
+      expect_register(REG_CTRL, 32'h0, "CTRL after a core reset during back-to-back reads");
+    end
+    $display("INFO cycle %0d: %0d of 24 back-to-back reads cut by a core reset ended with ERROR", cycle, errors);
     check_counters("ahb_crossing");
   endtask
+
+  // Run two transfers back to back. The first one's status is compared, and the second one's
+  // status and, for a read that ends OKAY, its data.
+  task automatic transfer_pair(string what, ahb_request_t first, int first_status, ahb_request_t second, int second_status, bit [31:0] second_data);
+    int status [2];
+    bit [31:0] data [2];
+    ahb_start_pair(first, second);
+    ahb_finish(status[0], data[0]);
+    ahb_finish(status[1], data[1]);
+    if (status[0] != first_status) begin
+      report_error(cycle, $sformatf("%s: first of two back-to-back transfers ended with status %0d, expected %0d", what, status[0], first_status));
+    end
+    if (status[1] != second_status || (!second.write && status[1] == AHB_OKAY && data[1] != second_data)) begin
+      report_error(cycle, $sformatf("%s: second of two back-to-back transfers ended with status %0d data %08h, expected %0d %08h",
+                                    what, status[1], data[1], second_status, second_data));
+    end
+  endtask
+
   // race updates and fills in one set
   task automatic run_same_set();
     quad_t pair [$];
@@ -1578,10 +1710,12 @@ module hiz_cache_tb;
     quad_t batch [$];
     quad_t target;
     quad_t error_lines [$];
+    quad_t full [$];
+    quad_t oldest;
     bit [39:0] address;
     bit [31:0] value;
     longint writes_before;
-    $display("INFO run axi_order covers: evict, miss and re-evict of one line with the eviction buffer nearly full, writes reordered across IDs, reads passing writes (DR-2); SLVERR and DECERR on R and B, unknown IDs (DR-7)");
+    $display("INFO run axi_order covers: evict, miss and re-evict of one line with the eviction buffer nearly full, writes reordered across IDs, reads passing writes (DR-2), miss on the oldest line of a full eviction buffer; SLVERR and DECERR on R and B, unknown IDs (DR-7)");
     model.strict_enabled = 0;
     memory_knobs.write_latency_min = 1;
     memory_knobs.write_latency_max = 120;
@@ -1624,6 +1758,40 @@ module hiz_cache_tb;
     $display("INFO cycle %0d: at most %0d writes and %0d reads were outstanding", cycle, memory_knobs.max_writes_outstanding, memory_knobs.max_reads_outstanding);
     test_quads(lines);
     flush_and_compare("axi_order eviction buffer");
+
+    // Evict 64 dirty lines of bank 0 with AWREADY held, 16 in each of four rounds, so that the
+    // eviction buffer is full. Then miss on the line that waits at the head of the writes,
+    // which holds the oldest slot and the next one to allocate.
+    for (int set = 0; set < 16; set++) begin
+      set_lines(0, 8'h50 + set, 0, 4, batch);
+      foreach (batch[i]) full.push_back(batch[i]);
+    end
+    fill_quads(full, 1500);
+    update_quads(full);
+    wait_cycles(40);
+    memory_knobs.hold_aw = 1;
+    for (int round = 0; round < 4; round++) begin
+      batch.delete();
+      for (int set = 0; set < 16; set++) begin
+        batch.push_back(quad_of(2'd0, 10'(4 + round), 8'(8'h50 + set)));
+      end
+      fill_quads(batch, 1500);
+      update_quads(batch);
+      foreach (batch[i]) full.push_back(batch[i]);
+    end
+    wait_cycles(40);
+    oldest = '0;
+    if (!axi_awvalid || !model.quad_of_address(axi_awaddr, oldest)) begin
+      report_error(cycle, "no write address waits with AWREADY held after 64 evictions");
+    end
+    $display("INFO cycle %0d: 64 dirty lines evicted with AWREADY held, line %05h at the head", cycle, oldest);
+    push_test(0, new_test(0, oldest), 0);
+    wait_drained(400);
+    wait_cycles(40);
+    memory_knobs.hold_aw = 0;
+    wait_cycles(600);
+    test_quads(full);
+    flush_and_compare("axi_order full eviction buffer");
 
     // inject read errors
     set_lines(3, 8'h90, 0, 4, error_lines);
