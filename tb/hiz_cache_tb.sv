@@ -1715,7 +1715,7 @@ module hiz_cache_tb;
     bit [39:0] address;
     bit [31:0] value;
     longint writes_before;
-    $display("INFO run axi_order covers: evict, miss and re-evict of one line with the eviction buffer nearly full, writes reordered across IDs, reads passing writes (DR-2), miss on the oldest line of a full eviction buffer; SLVERR and DECERR on R and B, unknown IDs (DR-7)");
+    $display("INFO run axi_order covers: evict, miss and re-evict of one line with the eviction buffer nearly full, writes reordered across IDs, reads passing writes (DR-2), miss on the oldest line of a full eviction buffer; SLVERR and DECERR on R and B, unknown IDs alone and on R and B together for 1 to 8 cycles in a row (DR-7)");
     model.strict_enabled = 0;
     memory_knobs.write_latency_min = 1;
     memory_knobs.write_latency_max = 120;
@@ -1836,8 +1836,84 @@ module hiz_cache_tb;
     memory_knobs.spurious_b_id = 9;
     wait_cycles(10);
     expect_register(REG_PROTOCOL_ERRORS, 32'h2, "PROTOCOL_ERRORS after two responses with unknown IDs");
+
+    // send unknown IDs in bursts on R and B together, then on each alone
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int length = 1; length <= 8; length *= 2) begin
+        unknown_id_burst(length, kind != 2, kind != 1);
+      end
+    end
+    expect_register(REG_STATUS, 32'h0, "STATUS after bursts of responses with unknown IDs");
     test_quads(lines[0:7]);
     check_counters("axi_order");
+  endtask
+
+  // Offer R and B beats with IDs that have no transfer outstanding, one a cycle on each
+  // channel taken, and check that PROTOCOL_ERRORS rises by exactly the number of beats.
+  task automatic unknown_id_burst(int length, bit on_r, bit on_b);
+    bit [31:0] start_count;
+    bit [31:0] end_count;
+    longint reads_before;
+    longint writes_before;
+    int r_beats;
+    int b_beats;
+    int together;
+    int expected;
+    string channels;
+    string what;
+    if (on_r && on_b) begin
+      channels = "R and B together";
+    end else begin
+      channels = on_r ? "R" : "B";
+    end
+    what = $sformatf("%0d-cycle burst of unknown IDs on %s", length, channels);
+
+    // start with no transfer outstanding, so that every ID is unknown
+    wait_cycles(20);
+    if (memory_knobs.reads_outstanding != 0 || memory_knobs.writes_outstanding != 0) begin
+      report_error(cycle, $sformatf("%s: %0d reads and %0d writes outstanding before the burst", what,
+                                    memory_knobs.reads_outstanding, memory_knobs.writes_outstanding));
+    end
+    reads_before = memory_knobs.reads;
+    writes_before = memory_knobs.writes;
+    register_read(REG_PROTOCOL_ERRORS, start_count);
+
+    // Set the IDs between edges and count the handshakes at the falling edge, where
+    // valid and ready hold the values that the next rising edge takes.
+    expected = (on_r ? length : 0) + (on_b ? length : 0);
+    r_beats = 0;
+    b_beats = 0;
+    together = 0;
+    @(negedge core_clk);
+    for (int i = 0; i < length + 4; i++) begin
+      if (i < length) begin
+        if (on_r) begin
+          memory_knobs.spurious_r_id = (3 * i + length) % 16;
+        end
+        if (on_b) begin
+          memory_knobs.spurious_b_id = (15 - 5 * i - length) & 15;
+        end
+      end
+      @(negedge core_clk);
+      r_beats += int'(axi_rvalid && axi_rready);
+      b_beats += int'(axi_bvalid && axi_bready);
+      together += int'(axi_rvalid && axi_rready && axi_bvalid && axi_bready);
+    end
+    if (r_beats != (on_r ? length : 0) || b_beats != (on_b ? length : 0) || together != (on_r && on_b ? length : 0)) begin
+      report_error(cycle, $sformatf("%s: the bus carried %0d R and %0d B beats, both channels in %0d cycles", what, r_beats, b_beats, together));
+    end
+    if (memory_knobs.reads != reads_before || memory_knobs.writes != writes_before) begin
+      report_error(cycle, $sformatf("%s: the cache issued a transfer during the burst", what));
+    end
+
+    // compare the count
+    wait_cycles(20);
+    register_read(REG_PROTOCOL_ERRORS, end_count);
+    if (end_count - start_count != 32'(expected)) begin
+      report_error(cycle, $sformatf("%s: PROTOCOL_ERRORS went from %0d to %0d, a rise of %0d, expected %0d", what, start_count, end_count,
+                                    end_count - start_count, expected));
+    end
+    $display("INFO cycle %0d: %s: PROTOCOL_ERRORS %0d to %0d for %0d beats", cycle, what, start_count, end_count, expected);
   endtask
 
   // Give each target an even tag and qy[0] 0, because a wrong compare of one key bit can show

@@ -42,7 +42,7 @@ module hiz_bank_queue #(
   always_comb begin
     match = push_valid && push_data[MATCH_W-1:0] == match_key;
     for (int i = 0; i < DEPTH; i++) begin
-      if (occupied[i] && entries[i][MATCH_W-1:0] == match_key) begin
+      if (occupied[i] && MATCH_W'(entries[i]) == match_key) begin
         match = 1'b1;
       end
     end

@@ -184,7 +184,7 @@ module hiz_merge_buffer
       if (miss_select[i]) begin
         miss_key = miss_key | entry_key[i];
       end
-      if (entry_valid[i] && entry_filled[i] && entry_key[i][SET_W-1:0] == query_set) begin
+      if (entry_valid[i] && entry_filled[i] && SET_W'(entry_key[i]) == query_set) begin
         busy_ways[entry_way[i]] = 1'b1;
       end
     end

@@ -38,7 +38,7 @@ module hiz_axi_manager
   input  logic                         write_protocol_error,
   output logic                         rd_error,
   output logic                         wr_error,
-  output logic                         protocol_error,
+  output logic [1:0]                   protocol_count,
   output logic [AXI_ADDR_W-1:0]        error_addr,
   output logic                         evict_count,
   output logic                         idle,
@@ -225,28 +225,17 @@ module hiz_axi_manager
     end
   end
 
-  // Queue unknown-ID reports so that two in one cycle both count
-  logic [1:0] protocol_pending;
-  logic [2:0] protocol_total;
-
-  assign protocol_total = 3'(protocol_pending) + 3'(read_protocol_error) + 3'(write_protocol_error);
-
+  // Count unknown-ID responses, up to one R and one B beat a cycle
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      protocol_error <= 1'b0;
-      protocol_pending <= '0;
+      protocol_count <= '0;
     end else begin
-      protocol_error <= protocol_total != '0;
-      if (protocol_total > 3'd4) begin
-        protocol_pending <= 2'd3;
-      end else begin
-        protocol_pending <= 2'(protocol_total - 3'(protocol_total != '0));
-      end
+      protocol_count <= 2'(read_protocol_error) + 2'(write_protocol_error);
     end
   end
 
   assign idle = !axi_arvalid && !axi_awvalid && !axi_wvalid && !response_valid && !write_response_valid
-                && protocol_total == '0 && !read_error_stage && !write_error_stage;
+                && !read_error_stage && !write_error_stage;
 
   // Every read is a single beat
   always_ff @(posedge core_clk) begin

@@ -132,7 +132,7 @@ module hiz_cache (
   logic evict_count;
   logic rd_error;
   logic wr_error;
-  logic protocol_error;
+  logic [1:0] protocol_count;
   logic [AXI_ADDR_W-1:0] error_addr;
 
   // configuration
@@ -415,7 +415,7 @@ module hiz_cache (
     .evict_count(evict_count),
     .rd_error(rd_error),
     .wr_error(wr_error),
-    .protocol_error(protocol_error),
+    .protocol_count(protocol_count),
     .error_addr(error_addr),
     .axi_arvalid(axi_arvalid),
     .axi_arready(axi_arready),
@@ -502,7 +502,7 @@ module hiz_cache (
     .evict_count(evict_count),
     .rd_error(rd_error),
     .wr_error(wr_error),
-    .protocol_error(protocol_error),
+    .protocol_count(protocol_count),
     .error_addr(error_addr)
   );
 

@@ -33,7 +33,7 @@ module hiz_config_core (
   input  logic evict_count,
   input  logic rd_error,
   input  logic wr_error,
-  input  logic protocol_error,
+  input  logic [1:0] protocol_count,
   input  logic [hiz_pkg::AXI_ADDR_W-1:0] error_addr
 );
 
@@ -204,7 +204,7 @@ module hiz_config_core (
   assign event_count[5] = 3'(evict_count);
   assign event_count[6] = 3'(rd_error);
   assign event_count[7] = 3'(wr_error);
-  assign event_count[8] = 3'(protocol_error);
+  assign event_count[8] = 3'(protocol_count);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin

@@ -24,7 +24,7 @@ module hiz_memory_side
   output logic                             evict_count,
   output logic                             rd_error,
   output logic                             wr_error,
-  output logic                             protocol_error,
+  output logic [1:0]                       protocol_count,
   output logic [AXI_ADDR_W-1:0]            error_addr,
 
   output logic                             axi_arvalid,
@@ -313,7 +313,7 @@ module hiz_memory_side
     .write_protocol_error (write_protocol_error),
     .rd_error             (rd_error),
     .wr_error             (wr_error),
-    .protocol_error       (protocol_error),
+    .protocol_count       (protocol_count),
     .error_addr           (error_addr),
     .evict_count          (evict_count),
     .idle                 (axi_idle),

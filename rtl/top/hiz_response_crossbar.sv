@@ -32,6 +32,7 @@ module hiz_response_crossbar (
     logic [4:0] write_ptr;
     logic [3:0] arrive;
     logic [4-1:0][3:0] slot;
+    logic [4-1:0][1:0] slot_row;
     logic [LANES-1:0] lane_write;
     logic [LANES-1:0][1:0] lane_row;
     logic [LANES-1:0][TEST_RSP_W-1:0] lane_data;
@@ -47,6 +48,10 @@ module hiz_response_crossbar (
     assign slot[2] = slot[1] + 4'(arrive[1]);
     assign slot[3] = slot[2] + 4'(arrive[2]);
 
+    for (genvar i = 0; i < 4; i++) begin : g_slot_row
+      assign slot_row[i] = slot[i][3:2];
+    end
+
     // Entry e sits in lane e mod 4. The arrivals of one cycle take consecutive entries, so each
     // lane has at most one writer and an entry needs only a write enable.
     for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -61,12 +66,12 @@ module hiz_response_crossbar (
         lane_data[l] = result_in[0];
         for (int i = 1; i < 4; i++) begin
           if (select[i]) begin
-            lane_row[l] = slot[i][3:2];
+            lane_row[l] = slot_row[i];
             lane_data[l] = result_in[i];
           end
         end
         if (select[0]) begin
-          lane_row[l] = slot[0][3:2];
+          lane_row[l] = slot_row[0];
         end
       end
 
