@@ -6,7 +6,7 @@ BANK_THREADS ?= $(THREADS)
 TOP_THREADS ?= $(THREADS)
 
 .PHONY: all place bumps signoff bench mutants coverage-bank model ci scan-shift four-state flat-timing utilization channels slvt \
-  pin-tracks latency-per-bank test-scan-shift test-four-state test-utilization test-slvt test-channels test-pin-tracks \
+  pin-tracks latency-per-bank test-scan-shift test-four-state test-flat-timing test-utilization test-slvt test-channels test-pin-tracks \
   test-latency-per-bank ci-bench ci-bank check-floorplan-bank test-check-floorplan-bank test-placed-checks clean
 
 # Build both levels to GDS, the partition first
@@ -62,7 +62,7 @@ four-state:
 	bash scripts/four_state.sh
 
 flat-timing: $(BANK_BUILD)/final.odb $(TOP_BUILD)/final.odb
-	THREADS=$(THREADS) bash scripts/flat_timing.sh
+	THREADS=4 bash scripts/flat_timing.sh
 
 utilization: $(BANK_BUILD)/3_3_place.odb
 	ODB=$(BANK_BUILD)/3_3_place.odb openroad -no_init -exit scripts/check_utilization.tcl
@@ -86,6 +86,10 @@ test-scan-shift: $(BANK_BUILD)/final.odb
 
 test-four-state:
 	bash tests/cases/four_state_x_control.sh
+
+test-flat-timing: $(BANK_BUILD)/final.odb $(TOP_BUILD)/final.odb
+	bash tests/cases/flat_timing_bad_inputs.sh
+	bash tests/cases/clock_tree_late_register.sh
 
 test-utilization: $(BANK_BUILD)/3_3_place.odb
 	BANK_BUILD=$(BANK_BUILD) bash tests/cases/check_utilization_core.sh

@@ -540,6 +540,19 @@ partition tree, pin to its sinks    300 ps
 total                               540 ps
 ==================================  ===================
 
+Inside the partition the tree starts at the clock pin on the inner corner. The
+clock gates are resized to ICGx4 in LVT before the tree is built, because the
+synthesized ICGx1 in RVT took 90 ps to drive its gated branch. The SRAM clock pins
+are taken off the net while the tree is built and then hung on the nearest leaf
+of the register tree. The tree builder balances the gated branches against the
+free-running ones only coarsely, so a balancing step then delays each early leaf
+by a buffer until its registers arrive within 15 ps below the 95th percentile of
+all register arrivals. At the top, the register branch leaves the root through a
+buffer of its own, and after its trees are built and balanced in the same way,
+delay buffers are added at its start until the mean arrival at the top's
+registers matches that of the partitions' registers, which is the arrival at the
+partition clock pin plus the insertion delay in the partition's slow view.
+
 The target is at most 595 ps of insertion delay to any flop or macro and 100 ps of
 skew across both levels. The top tree is balanced against the partition's
 insertion delay, read from its timing view. Of the skew, 50 ps is given to the

@@ -32,8 +32,7 @@ step signoff_top signoff run signoff/hiz_cache.toml -j "$threads" || true
 # Run the project's own checks
 step scan_shift bash scripts/scan_shift.sh || true
 step four_state bash scripts/four_state.sh || true
-step flat_timing bash scripts/flat_timing.sh || true
-step clock_tree bash scripts/clock_tree.sh || true
+step flat_timing env THREADS=4 bash scripts/flat_timing.sh || true
 step utilization env ODB=build/hiz_bank/3_3_place.odb openroad -no_init -exit scripts/check_utilization.tcl || true
 step channels env ODB=build/hiz_cache/final.odb openroad -no_init -exit scripts/check_channels.tcl || true
 step slvt_bank env ODB=build/hiz_bank/final.odb openroad -no_init -exit scripts/check_slvt.tcl || true

@@ -113,6 +113,20 @@ foreach iterm $regfile_clock_pins {
 detailed_placement
 global_connect
 
+# Time the built trees at the slow corner
+set ::clock_tree_built 1
+read_top_sdc constraints/hiz_cache_func.sdc
+set_propagated_clock [all_clocks]
+
+# Delay the early leaves of the top's registers to within 15 ps below the 95th percentile of their arrivals
+set balance_clock core_clk
+set balance_window_ps 15
+set balance_percentile 95
+set balance_rounds 4
+set balance_cell BUFx4_ASAP7_75t_L
+source flow/scripts/clock_balance.tcl
+global_connect
+
 # Read the partition's insertion delay from its slow view
 set lib_file [open $bank_views/hiz_bank_slow.lib]
 set lib_text [read $lib_file]
@@ -141,8 +155,6 @@ proc bank_pin_mean {} {
   }
   return [expr {$total / [llength $pins] * 1e12}]
 }
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set top_mean [top_register_mean]
 set bank_mean [expr {[bank_pin_mean] + $bank_insertion}]

@@ -18,13 +18,24 @@ estimate_parasitics -global_routing
 puts [format "At global route: setup %.1f ps, hold %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 
-# Legalize and reroute the nets that moved
+# Repair timing, then route the changed nets again and repair setup once more on their new wires
+# Nets changed by a repair are timed on placement estimates until they are routed again. With one round,
+# setup fell from +10 ps after repair to -94 ps once the changed nets were routed.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_overflow_repaired.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 
 # Check antennas by the technology's rules
 repair_antennas
