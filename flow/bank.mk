@@ -98,9 +98,9 @@ bank-final: $(BANK_BUILD)/final.gds
 $(BANK_BUILD)/final.odb: $(BANK_BUILD)/5_2_route.odb $(BANK_STAMPS)/finish.sha
 	$(call bank_stage,bank_finish)
 $(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.odb $(BANK_STAMPS)/gds.sha
-	FLOW_HOME=$(FLOW_HOME) bash $(BANK_SCRIPTS)/stream_gds.sh hiz_bank $(BANK_BUILD)/final.def $@.new \
+	FLOW_HOME=$(FLOW_HOME) bash $(BANK_SCRIPTS)/stream_gds.sh hiz_bank $(BANK_BUILD)/final.def $(BANK_BUILD)/final.new.gds \
 	  $(BANK_BUILD)/klayout 2>&1 | tee $(BANK_BUILD)/logs/stream_gds.log; test $${PIPESTATUS[0]} -eq 0
-	mv $@.new $@
+	mv $(BANK_BUILD)/final.new.gds $@
 
 # Abstract, netlist, parasitics and timing views for the top, one corner a session
 bank-views: $(BANK_BUILD)/views/READY

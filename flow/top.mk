@@ -100,10 +100,10 @@ top-final: $(TOP_BUILD)/final.gds
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_STAMPS)/finish.sha
 	$(call top_stage,top_finish)
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BANK_VIEWS)/READY $(TOP_STAMPS)/gds.sha
-	FLOW_HOME=$(FLOW_HOME) bash $(TOP_SCRIPTS)/stream_gds.sh hiz_cache $(CURDIR)/$(TOP_BUILD)/final.def $@.new \
+	FLOW_HOME=$(FLOW_HOME) bash $(TOP_SCRIPTS)/stream_gds.sh hiz_cache $(CURDIR)/$(TOP_BUILD)/final.def $(CURDIR)/$(TOP_BUILD)/final.new.gds \
 	  $(CURDIR)/$(TOP_BUILD)/klayout LEF=$(TOP_BANK_VIEWS)/hiz_bank.lef GDS=$(CURDIR)/build/hiz_bank/final.gds \
 	  2>&1 | tee $(TOP_BUILD)/logs/stream_gds.log; test $${PIPESTATUS[0]} -eq 0
-	mv $@.new $@
+	mv $(TOP_BUILD)/final.new.gds $@
 
 # Layout pictures
 top-pictures: $(TOP_BUILD)/pictures/placement.png
