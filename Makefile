@@ -5,7 +5,7 @@ THREADS ?= 6
 BANK_THREADS ?= $(THREADS)
 TOP_THREADS ?= $(THREADS)
 
-.PHONY: all place bumps signoff bench mutants coverage-bank model ci scan-shift four-state flat-timing utilization channels slvt \
+.PHONY: all place bumps signoff pictures bench mutants coverage-bank model ci scan-shift four-state flat-timing utilization channels slvt \
   pin-tracks latency-per-bank test-scan-shift test-four-state test-flat-timing test-utilization test-slvt test-channels test-pin-tracks \
   test-latency-per-bank ci-bench ci-bank check-floorplan-bank test-check-floorplan-bank test-placed-checks clean
 
@@ -53,6 +53,14 @@ test-check-floorplan-bank: $(BANK_BUILD)/3_3_place.odb
 # Show that the stage checks stop on an unmatched constraint, an unclocked register, overlapping macros and an unconnected supply
 test-placed-checks: $(BANK_BUILD)/3_3_place.odb
 	BANK_BUILD=$(BANK_BUILD) bash tests/cases/placed_checks_faults.sh
+
+# Pictures of both routed levels for the run records
+pictures: $(BANK_BUILD)/final.odb $(TOP_BUILD)/final.odb
+	mkdir -p build/pictures
+	ODB=$(BANK_BUILD)/final.odb OUT=build/pictures/hiz_bank_routed.png WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit flow/scripts/routed_picture.tcl
+	ODB=$(TOP_BUILD)/final.odb OUT=build/pictures/hiz_cache_routed.png WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit flow/scripts/routed_picture.tcl
 
 # Project checks of the targets that the sign-off command does not measure
 scan-shift: $(BANK_BUILD)/final.odb $(TOP_BUILD)/final.odb

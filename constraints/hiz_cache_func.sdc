@@ -85,9 +85,11 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # Resets
 # Both resets are asserted asynchronously and released through synchronizers of their own clock. Bound their paths
 # by one core period and drop the hold check, since the first synchronizer stage resolves any timing of the edge.
-set_input_delay {*}$core_outside -max 450 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric_outside -max 450 [get_ports fabric_rst_n]
-set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
+# Their input delays count from the clock edge at the pin and not from the registers' mean arrival, because a
+# reference pin adds its clock latency to the input delay and -ignore_clock_latency does not remove it.
+set_input_delay -clock core_clk -max 450 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 450 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 0 [get_ports fabric_rst_n]
 set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

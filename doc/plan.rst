@@ -714,6 +714,28 @@ project's own scripts for the targets below are still to come.
    * - bench figures (section Verification)
      - bench check and goals of sign-off
 
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass on, with the correction of the
+unknown-ID count that the coverage runs showed. A later change to the RTL or its
+tests is made as an ECO: the frozen RTL and scripts stay as they are, so that
+``make`` rebuilds the frozen database, and the change is a patch in ``eco/`` with
+a script on the routed database and a sign-off configuration of its own.
+
+The outline is fixed with the RTL.
+
+==========  ======================  ======================  ==================
+Level       Die (um)                Core (um)               Die area (um2)
+==========  ======================  ======================  ==================
+hiz_bank    149.904 x 110.160       147.744 x 108.000       16,513.4
+hiz_cache   345.384 x 266.760       342.792 x 262.440       92,134.6
+==========  ======================  ======================  ==================
+
+The partition's core starts 1.08 um inside its die on each side. The top's core
+starts 1.296 um inside the die in x and 2.16 um in y, and each partition copy
+sits flush with a corner of the core.
+
 Figures from runs
 -----------------
 

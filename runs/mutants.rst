@@ -69,3 +69,19 @@ threads.
 The run was repeated after the top's test and eviction queues were shortened, on
 five threads in 552 s. It again caught 30 of 30 and 18 of 20, with the same two
 survivors, now numbered 97 and 100.
+
+Third draw, after the PROTOCOL_ERRORS correction
+------------------------------------------------
+
+The correction of the unknown-ID count took the AXI manager's two-bit backlog
+out of the RTL, and with it one mutation site, so the draw moved. On the frozen
+RTL, with the new burst case in the ``axi_order`` run, the check caught 30 of 30
+over all modules and 17 of 20 in control logic (803 s on four threads), against
+bars of 85% and 70%. The survivors are 97 and 100 as before, and 108:
+
+* 108: the update queue's match term ``occupied[i] && MATCH_W'(entries[i]) ==
+  match_key`` stuck at 1 in bank 2. A test then waits behind any queued update of
+  its bank, not only one to its own quad. Results stay correct and only the
+  latency of tests under update traffic grows. The bench has no latency bound for
+  tests behind updates to other quads, because the specification gives none under
+  contention, so the mutant survives. It is a gap in the bench and not yet closed.

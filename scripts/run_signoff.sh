@@ -26,8 +26,8 @@ step() {
 step build make --no-print-directory THREADS="$threads" bank-views top-final || true
 
 # Run the sign-off command at each level, the partition first
-step signoff_bank signoff run signoff/hiz_bank.toml -j "$threads" || true
-step signoff_top signoff run signoff/hiz_cache.toml -j "$threads" || true
+step signoff_bank signoff run signoff/hiz_bank.toml -j "$threads" --record || true
+step signoff_top signoff run signoff/hiz_cache.toml -j "$threads" --record || true
 
 # Run the project's own checks
 step scan_shift bash scripts/scan_shift.sh || true

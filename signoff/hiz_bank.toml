@@ -26,6 +26,20 @@ model = ["models/fakeram_256x64.sv"]
 [power.macro_mw]
 fakeram_256x64 = 1.75
 
+# Scan added by the flow: the RTL ties scan_out low and leaves scan_in unread, and the chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
+# test_mode reaches the partition with the top's other test ports, but the partition has no reset synchronizer to
+# bypass and its clock gates take scan_en as their test enable, so nothing inside reads it
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "kept so that every copy has the top's full set of test ports; the partition has no logic that test mode changes"
+
 # Port budgets, derived from the top's floorplan: every port is registered here and at the top's centre
 [[timing.port]]
 name = ["*"]

@@ -32,6 +32,13 @@ lef = "build/hiz_bank/views/hiz_bank.lef"
 gds = "build/hiz_bank/final.gds"
 lib = { slow = "build/hiz_bank/views/hiz_bank_slow.lib", fast = "build/hiz_bank/views/hiz_bank_fast.lib", typical = "build/hiz_bank/views/hiz_bank_typical.lib" }
 
+# Scan added by the flow: the RTL ties the top's own scan_out bits low, and the chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
 # Clock-domain crossings: the configuration handshake between fabric_clk and core_clk, and the resets
 
 [[crossing]]
