@@ -469,3 +469,23 @@ writes a fill, it deletes its own queued misses for that line, then sends
 ``fill_done`` with the fill's id. The top deletes any miss from that bank for
 that line that still waits ahead of the miss tracker, so that a miss from before
 the fill never starts a second read of a line that the bank holds.
+
+Integration
+-----------
+
+The block is delivered as the top's GDS with the four partition copies inside,
+the partition's LEF abstract and its Liberty views at SS, TT and FF, the netlists
+and SPEF of both levels, and the constraints of both modes. The rest of the chip
+must provide the following.
+
+* ``core_clk`` arrives at the south-west corner pin. The block's own tree starts
+  there, so the chip's spine ends at the pin and its latency to the pin is the
+  same for every copy of the block.
+* The interconnect port is reset with ``core_rst_n`` (section Resets).
+* Supply comes from flip-chip bumps over the block. The power grid was signed off
+  with bumps on a 43.2 um square grid over every second pair of M9 straps, VDD
+  and VSS alternating, each with a 16 um pad. The chip's bump map must give each
+  rail at least that density over the block, and its bumps must land on the
+  block's M9 straps of their own rail. The block's sign-off configuration lists
+  the feed points that were used.
+* After a core reset the summary buffer in memory is stale (section Resets).
