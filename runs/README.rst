@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is a run that decided something. Slack is the worst setup slack at SS
-with 5% OCV and ideal clocks, TNS its total, hold is not timed before the clock
-tree, and overflow is that of global route. Area is the standard-cell area after
-the run's last step.
+with 5% OCV, with ideal clocks before the clock tree and propagated clocks after
+it, TNS its total, hold the worst hold slack at SS and FF, and overflow that of
+global route. Figures after detailed routing are from extracted parasitics.
+Area is the standard-cell area after the run's last step.
 
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 Run                                     Stage reached   WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)      Record
@@ -27,8 +28,15 @@ mutants, first score                    RTL bench       n/a       n/a       n/a 
 mutants, second score                   RTL bench       n/a       n/a       n/a     n/a       n/a    n/a             Mutant check of the testbench
 mutants, third score (committed RTL)    RTL bench       n/a       n/a       n/a     n/a       n/a    n/a             Mutant check of the testbench
 protocol models                         model check     n/a       n/a       n/a     n/a       n/a    n/a             Protocol models
+bank CTS run 1 (stock tree)             clock tree      -103.9    n/a       -77.0   n/a       n/a    n/a             Partition clock tree and routing
+bank CTS run 2                          clock tree      -77.2     n/a       stop    n/a       n/a    n/a             Partition clock tree and routing
+bank CTS run 3                          global route    -93.6     -4,436    -6.0    0         n/a    n/a             Partition clock tree and routing
+bank CTS run 4 (committed flow)         GDS, views      -22.0     -409      -1.2    0         0      4,879           Partition clock tree and routing
+bank sign-off, first full run           sign-off        -22.0     -409      +0.4    0         0      4,879           Partition sign-off, first full run
+top CTS run 1                           clock tree      -379.7    n/a       -319.4  n/a       n/a    n/a             Top level clock tree and routing
+top CTS run 2                           clock tree      -446.4    n/a       -134.8  n/a       n/a    n/a             Top level clock tree and routing
+top CTS run 3 (committed flow)          clock tree      -365.1    n/a       -184.1  n/a       n/a    n/a             Top level clock tree and routing
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
-No run has reached the clock tree, routing or GDS, so hold, DRC and IR drop have
-not been measured. The layout pictures of the latest runs are in the pictures
-folder beside this page.
+The layout pictures of the latest runs are in the pictures folder beside this
+page.

@@ -16,6 +16,26 @@ foreach inst [$block getInsts] {
   if {[string match ICGx1_* [[$inst getMaster] getName]]} { $inst swapMaster $icg_master }
 }
 
+# Move each clock gate to the middle of the registers it gates
+# Placement leaves a gate beside its enable logic, and one gate drove its branch 290 ps late across the arm.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if {$sinks} {
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  }
+}
+detailed_placement
+
 # Place a buffer of the trunk and return its output net
 proc trunk_buffer {name master x y input} {
   set block [ord::get_db_block]
@@ -118,11 +138,13 @@ set ::clock_tree_built 1
 read_top_sdc constraints/hiz_cache_func.sdc
 set_propagated_clock [all_clocks]
 
-# Delay the early leaves of the top's registers to within 15 ps below the 95th percentile of their arrivals
+# Delay the early leaves of the top's registers to within 15 ps below the median of their arrivals
+# A higher target moved the mean, and with it every port budget, later than the clock gates, whose enables
+# from the ports then missed setup by up to 450 ps.
 set balance_clock core_clk
 set balance_window_ps 15
-set balance_percentile 95
-set balance_rounds 4
+set balance_percentile 50
+set balance_rounds 2
 set balance_cell BUFx4_ASAP7_75t_L
 source flow/scripts/clock_balance.tcl
 global_connect

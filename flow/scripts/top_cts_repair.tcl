@@ -8,9 +8,10 @@ estimate_parasitics -placement
 puts [format "Before repair: setup %.1f ps, hold %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-# Repair setup, then hold at both corners
-# The hold margin covers the 4 to 6 ps that flat timing reads worse than the partition alone.
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# Repair hold at both corners
+# Setup is not repaired here. Its worst paths are clock-gate enables from the ports and the fabric scan input,
+# which sizing and buffering cannot mend, and setup repair ran for over ten minutes on them without finishing
+# its first pass. The hold margin covers the 4 to 6 ps that flat timing reads worse than a block alone.
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring

@@ -22,20 +22,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Repair timing, then route the changed nets again and repair setup once more on their new wires
-# Nets changed by a repair are timed on placement estimates until they are routed again. With one round,
-# setup fell from +10 ps after repair to -94 ps once the changed nets were routed.
+# Repair hold, then route the changed nets again
+# Setup is not repaired, for the reason given at the clock tree stage.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_overflow_repaired.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
 
 # Check antennas by the technology's rules
 repair_antennas

@@ -1,0 +1,63 @@
+Top level clock tree and routing
+================================
+
+These runs took ``hiz_cache`` from its placed database, on the routed partition
+of "Partition clock tree and routing" run 4, through the clock trunk and trees,
+repair at both corners, global route and detailed route (``make top-final``,
+eight threads). Figures before detailed routing use placement or global-route
+parasitics, at SS with 5% OCV.
+
+Trunk and root
+--------------
+
+The trunk runs from the ``core_clk`` pin at the south-west corner over the
+south-west partition on M7 to the west end of the horizontal arm, then through
+four BUFx16f about 42 um apart to a BUFx24 root at the centre. The four partition
+clock pins hang on the root. The top's registers, clock gates and register files
+hang on a branch buffer beside the root, whose trees are built by the tree
+builder from the branch net, the fabric clock and every gated net.
+
+.. code-block:: text
+
+    70.6   70.6 ^ core_clk (in)
+    42.9  113.6 ^ clock_trunk_0/Y (BUFx16f_ASAP7_75t_L)
+    ...
+    27.4  224.9 ^ clock_trunk_4/Y (BUFx16f_ASAP7_75t_L)
+    38.0  262.8 ^ clock_root/Y (BUFx24_ASAP7_75t_L)
+
+The root is reached 263 ps after the edge at SS, of which 71 ps is the driving
+cell of the SDC into the 133 um wire that climbs to the arm. The partition's slow
+view gives 310 ps from its pin to its registers, so the partitions' registers are
+clocked about 600 ps after the edge, at the limit of 595 ps.
+
+Runs
+----
+
+=====  ==========================================  ==========  ==========  ============
+Run    Change                                      Top regs    Setup (ps)  Hold (ps)
+=====  ==========================================  ==========  ==========  ============
+1      leaves balanced to the 95th percentile      551 to 812  -379.7      -319.4
+2      clock gates moved to their registers        554 to 737  -446.4      -134.8
+3      as 2, leaves balanced to the median         506 to 737  -365.1      -184.1
+=====  ==========================================  ==========  ==========  ============
+
+Figures are after the tree, before repair, with the partitions' views of run 4.
+The top registers' range is at SS.
+
+In run 1 one clock gate stood beside its enable logic, far from the registers it
+gates, and drove its branch 291 ps late (``_55062_/GCLK``). Every gate now moves
+to the middle of its registers before the tree is built. With the balancing
+target at the 95th percentile, the target followed the late tail to 727 ps and
+2,964 buffers were added in run 2. The median target of run 3 added 278.
+
+The worst setup paths after the tree are not those of the logic:
+
+* ``upd_valid`` to the enable of the clock gate of the update port register.
+  The budget counts from the registers' mean arrival (about 607 ps), while the
+  gate is clocked about 440 ps after the edge, so 167 ps of the cycle is lost
+  before the enable logic starts.
+* ``scan_in[19]`` into the fabric clock's chain. The input delay counts from the
+  core clock's mean arrival, and the crossing's maximum delay then sees 637 ps of
+  core clock latency. The chain's ports should count from ``fabric_clk``.
+
+Both are faults of this first pass, listed in the pending list.

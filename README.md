@@ -8,67 +8,60 @@ crossbars, miss tracking, the memory and configuration interfaces and four regis
 files. It places four copies of one hardened bank partition, `hiz_bank`, each with a
 tag SRAM and four data SRAMs.
 
-![Top level at placement](runs/pictures/hiz_cache_placement.png)
+![Top level, routed](runs/pictures/hiz_cache_routed.png)
 
-The design has reached placement at both levels, and it is not signed off.
+The RTL is frozen, and both levels have been taken to a routed GDS in a first full
+pass. The design is not signed off: the misses of that pass are listed in
+`signoff/pending` with their figures, and closing them is the next work.
 
-* Closed: the specification and its review, the protocol models, the RTL of both
-  levels, the testbench with its mutant check, the constraints of both modes, and
-  both levels placed at full size with setup within the placement target.
-* Open: clock trees, hold, routing, GDS, IR drop, flat timing, the full sign-off
-  run of both levels and the project's own scripts for the targets that sign-off
-  does not measure.
+* Closed: the specification and its review, the protocol models, the frozen RTL of
+  both levels, the testbench with its mutant and coverage checks, the constraints of
+  both modes, and both levels routed to GDS with DRC and LVS clean.
+* Open: setup and clock quality at both levels, the top's port and scan-input
+  constraints, the partition-level mutant draw, and a `make signoff` run from a
+  clean checkout (see the targets table and `signoff/pending`).
 
 ## Targets
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Quad tests a cycle | at least 2.0 | 2.0000 | bench run `workload` | 397578b |
-| Updates a cycle | at least 0.5 | 0.5001 | bench run `workload` | 397578b |
-| Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles, spread 0 | bench run `latency` | 397578b |
-| Setup at SS, partition | slack at least 0 at sign-off (-45 ps at placement) | +20.5 ps at placement, ideal clocks | Partition placement at 1.1 GHz, run 5 | 397578b |
-| Setup at SS, top | as above | +0.2 ps at placement, ideal clocks | Top level placement at 1.1 GHz, run 3 | 397578b |
-| Hold at SS and FF | slack at least 0 | not run (no clock tree) |  |  |
-| SLVT share | at most 35% | partition 13.3%, top 14.8% at placement | both placement records | 397578b |
-| Partition starting utilization | 54% | 53.8% | floorplan check on partition run 5 | 397578b |
-| Plain channels | at most 12 um | none: both gaps hold logic | floorplan check on top run 3 | 397578b |
-| Clock insertion delay | at most 595 ps | not run |  |  |
-| Skew across the hierarchy | at most 100 ps | not run |  |  |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | not run |  |  |
-| Partition cells | 44,000 (planned 22,000) | 27,270 synthesized | Partition placement at 1.1 GHz, run 5 | 397578b |
-| Top cells | 32,000 (planned 16,000) | 31,708 synthesized (32,551 placed) | Top level placement at 1.1 GHz, run 3 | 397578b |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | Mutant check of the testbench, third score | 397578b |
+TARGETS_TABLE
 
 Each run is recorded under `runs/` with its title as given here, and the table of
-runs is there too. The SRAMs have only a typical timing view, so every timing
-figure that rests on them is an estimate with a 10% derate. Both levels are larger
-than planned (22,000 and 16,000 cells) but inside the counts that the specification
-holds them to.
+runs is there too. The SRAMs and register files have only a typical timing view, so
+every timing figure that rests on them is an estimate with a 10% derate.
 
 ## Using it
 
 The project needs these tools, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`, platform asap7), Yosys with `read_slang`, Verilator 5, and Debian's
-`rumur` for the protocol models.
+(`$FLOW_HOME`, platform asap7) with KLayout and its Python module (`$PYTHON_EXE`),
+Yosys with `read_slang`, Verilator 5, Icarus Verilog, and Debian's `rumur` for the
+protocol models.
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: everything that CI runs (`make ci`) |
 | `make bench` | the testbench through the sign-off tool |
-| `make mutants` | the testbench with the mutant check |
+| `make mutants` | the testbench with the mutant and coverage checks |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make bank-place` | the partition from synthesis through placement and its checks |
-| `make bank-views` | the partition's abstract and timing views |
-| `make top-place` | the top from synthesis through placement |
-| `make place` | both levels |
+| `make bank-views` | the partition to GDS, with its LEF, Liberty (SS, TT, FF), netlist and SPEF |
+| `make top-final` | the top to GDS on the partition's views (and the partition first) |
+| `make signoff` | both levels to GDS, the sign-off command at both levels, and the project's checks |
+| `make scan-shift`, `four-state`, `flat-timing`, `utilization`, `channels`, `slvt`, `pin-tracks`, `latency-per-bank` | one project check each |
+| `make bumps` | writes the bump feed points of the top's grid into its sign-off configuration |
 
-`make ci` runs the bench with mutants beside the partition's flow through placement,
-and then the early sign-off of the top's synthesized netlist. The partition's flow
-stops on an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply, and is followed by the early sign-off of its
-constraints and the floorplan and scan check. Cases under `tests/cases/` show that
-the floorplan check and the stage checks fail on a bad input.
+`make ci` runs the bench with mutants and coverage at both levels beside the
+partition's flow through placement, and then the early sign-off of the top's
+synthesized netlist. The partition's flow stops on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply, and is
+followed by its early sign-off, the floorplan and scan check, the utilization and
+four-state checks, and the cases under `tests/cases/` that show the project's own
+checks failing on a bad input.
+
+The sign-off command checks what it can. The project's own scripts cover the rest:
+the scan shift simulation of every chain at both levels, the four-state reset
+simulation, flat timing across both levels with the clock insertion and skew check,
+the partition's starting utilization, plain channel width, SLVT share, the
+partitions' pins on the top's tracks and the latency of every bank.
 
 ## Where things are
 
@@ -76,12 +69,12 @@ the floorplan check and the stage checks fail on a bad input.
 |---|---|
 | `rtl/` | the RTL: `hiz_pkg.sv`, `bank/` for the partition, `top/` for the top level |
 | `models/` | simulation models of the SRAM and register-file macros |
-| `tb/` | the self-checking testbench and its reference model |
+| `tb/` | the self-checking testbench, its reference model, and the scan and four-state benches |
 | `model/` | the Murphi protocol models |
 | `constraints/` | constraints by level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and the OpenROAD stages of both levels |
-| `scripts/` | the floorplan and scan check |
-| `signoff/` | sign-off configurations and the specification's limits |
+| `scripts/` | the project's checks, `make signoff` and the bump generator |
+| `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | the specification, the interface, the design review and the protocol models |
-| `runs/` | run records and the table of runs |
+| `runs/` | run records, the table of runs and the layout pictures |
 | `tests/cases/` | inputs on which the project's own checks must fail |
