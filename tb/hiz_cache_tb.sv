@@ -1172,6 +1172,63 @@ module hiz_cache_tb;
     wait_drained(2000);
   endtask
 
+  // Aim a test at the stored bounds of every valid tile. The cull form starts exactly at the
+  // highest upper bound, and the accept form ends just below the lowest lower bound.
+  function automatic bit [63:0] probe_test(int port, quad_t quad, bit accept);
+    line_t line;
+    bit [31:0] tile;
+    int low;
+    int high;
+    line = model.line_value(quad);
+    low = 65535;
+    high = 0;
+    for (int i = 0; i < 4; i++) begin
+      tile = tile_of(line, i);
+      if (tile[31:30] == 2'b01) begin
+        if (int'({tile[14:0], 1'b0}) < low) low = int'({tile[14:0], 1'b0});
+        if (int'({tile[29:15], 1'b1}) > high) high = int'({tile[29:15], 1'b1});
+      end
+    end
+    if (accept) begin
+      return make_test(quad, 4'hF, 16'h0000, clamp16(low - 1), take_tag(port));
+    end
+    return make_test(quad, 4'hF, clamp16(high), 16'hFFFF, take_tag(port));
+  endfunction
+
+  // lower every bound of a quad, so that the update changes every tile
+  function automatic bit [143:0] lower_update(quad_t quad, int step);
+    bit [14:0] umin [4];
+    bit [14:0] umax [4];
+    line_t line;
+    line = model.line_value(quad);
+    for (int i = 0; i < 4; i++) begin
+      umin[i] = clamp15(int'(line[32*i +: 15]) - step);
+      umax[i] = clamp15(int'(line[32*i + 15 +: 15]) - step);
+    end
+    return make_update(quad, 4'hF, umin, umax);
+  endfunction
+
+  // probe every quad, once or with both forms on the two ports
+  task automatic probe_quads(quad_t quads [$], bit both, int limit);
+    foreach (quads[i]) begin
+      push_test(i % 2, probe_test(i % 2, quads[i], 0), 0);
+      if (both) begin
+        push_test((i + 1) % 2, probe_test((i + 1) % 2, quads[i], 1), 0);
+      end
+    end
+    wait_drained(limit);
+  endtask
+
+  // one 32 by 32 quad region per way, each with its own tag and every set of every bank once
+  function automatic void way_region(int way, ref quad_t quads [$]);
+    quads.delete();
+    for (int y = 0; y < 32; y++) begin
+      for (int x = 0; x < 32; x++) begin
+        quads.push_back(quad_at(32 * (1 + way % 2) + x, 32 * (1 + way / 2) + y));
+      end
+    end
+  endfunction
+
   // run the sustained workload
   task automatic run_workload();
     bit [31:0] tests_start;
@@ -1584,6 +1641,98 @@ module hiz_cache_tb;
     end
   endtask
 
+  // Send two misses to one bank on consecutive edges, with keys that differ in one bit, in
+  // both orders. The bank's miss queue has room for both, so each line must be read.
+  task automatic miss_pairs();
+    bit used [int];
+    quad_t sent [$];
+    bit [17:0] key;
+    bit [17:0] first;
+    bit [17:0] second;
+    longint start;
+    $display("INFO cycle %0d: miss pairs differing in one key bit", cycle);
+    for (int bit_index = 0; bit_index < 18; bit_index++) begin
+      for (int order = 0; order < 2; order++) begin
+        sent.delete();
+        start = cycle + 4;
+        for (int bank = 0; bank < 4; bank++) begin
+          do begin
+            key = 18'(random_word()) | 18'(1 << bit_index);
+            first = order == 0 ? key : key & ~18'(1 << bit_index);
+            second = order == 0 ? key & ~18'(1 << bit_index) : key;
+          end while (used.exists(bank * 262144 + int'(first)) || used.exists(bank * 262144 + int'(second)));
+          used[bank * 262144 + int'(first)] = 1;
+          used[bank * 262144 + int'(second)] = 1;
+          sent.push_back(quad_of(2'(bank), first[17:8], first[7:0]));
+          sent.push_back(quad_of(2'(bank), second[17:8], second[7:0]));
+          push_test(0, new_test(0, sent[2 * bank]), start + 8 * bank);
+          push_test(0, new_test(0, sent[2 * bank + 1]), start + 8 * bank + 1);
+        end
+        wait_drained(400);
+        foreach (sent[i]) begin
+          wait_filled(sent[i], 400);
+        end
+      end
+    end
+  endtask
+
+  // Update a line twice across its own write-back, with the lower merge entries held by
+  // updates that wait for their fills, so that the entry in each slot retires beside a merge
+  task automatic retire_sweep();
+    quad_t targets [$];
+    quad_t waiting [$];
+    quad_t batch [$];
+    longint at;
+    $display("INFO cycle %0d: merges beside the retirement of every merge-buffer slot", cycle);
+    model.strict_enabled = 1;
+    model.strict_delay = 60;
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+
+        // Take a fresh line for each gap, because a lower update would hide an earlier lost one.
+        targets.delete();
+        for (int gap = 1; gap <= 8; gap++) begin
+          set_lines(bank, 8'hE0 + gap, 40 + slot, 1, batch);
+          targets.push_back(batch[0]);
+        end
+        fill_quads(targets, 600);
+        wait_cycles(model.strict_delay);
+
+        // hold the lower slots with updates that wait for their fills
+        waiting.delete();
+        for (int i = 0; i < slot; i++) begin
+          set_lines(bank, 8'hD8 + i, 41 + slot, 1, batch);
+          waiting.push_back(batch[0]);
+        end
+        memory_knobs.hold_reads = 1;
+        foreach (waiting[i]) begin
+          push_update(new_update(waiting[i]), 0);
+        end
+        wait_drained(200);
+        wait_cycles(20);
+
+        // update each target twice, the second time lowest, and test it at once
+        foreach (targets[gap]) begin
+          at = cycle + 4;
+          push_update(lower_update(targets[gap], 20), at);
+          push_update(lower_update(targets[gap], 60), at + gap + 1);
+          wait_drained(200);
+          wait_cycles(16);
+          push_test(0, probe_test(0, targets[gap], 0), 0);
+          push_test(1, probe_test(1, targets[gap], 1), 0);
+          wait_drained(200);
+        end
+        memory_knobs.hold_reads = 0;
+        foreach (waiting[i]) begin
+          wait_filled(waiting[i], 400);
+        end
+        wait_cycles(30);
+      end
+    end
+    model.strict_enabled = 0;
+    model.strict_delay = 200;
+  endtask
+
   // race updates and fills in one set
   task automatic run_same_set();
     quad_t pair [$];
@@ -1597,6 +1746,9 @@ module hiz_cache_tb;
     model.strict_enabled = 0;
     memory_knobs.read_latency_min = 6;
     memory_knobs.read_latency_max = 12;
+    miss_pairs();
+    invalidate_all("same_set after the miss pairs");
+    retire_sweep();
 
     // update two ways of one set
     set_lines(1, 8'h21, 1, 2, pair);
@@ -2200,7 +2352,9 @@ module hiz_cache_tb;
     bit [11:0] unused_offsets [4] = '{12'h01C, 12'h044, 12'h100, 12'hFFC};
     bit [39:0] bases [2] = '{40'hAA_5555_5000, 40'h55_AAAA_A000};
     longint misses_before;
-    $display("INFO run commands covers: FLUSH, INVALIDATE, both, a command while BUSY, depth function changes during traffic, BASE changes over every base bit, every set of every bank filled, updated and flushed, counters, STATUS and ERR_ADDR, register errors");
+    quad_t round_quads [$];
+    quad_t every_way [$];
+    $display("INFO run commands covers: FLUSH, INVALIDATE, both, a command while BUSY, depth function changes during traffic, BASE changes over every base bit, every way of every set of every bank filled, updated, tested and flushed, then a core reset and an invalidate with every way valid, counters, STATUS and ERR_ADDR, register errors");
     clear_pools();
     add_region(0, 0, 16, 8, 0);
     model.strict_enabled = 1;
@@ -2325,11 +2479,11 @@ module hiz_cache_tb;
       flush_and_compare($sformatf("commands base %010h", bases[i]));
     end
 
-    // fill, update, test and flush every set of every bank, starting empty
-    invalidate_all("commands before filling every set");
+    // Fill every way of every set of every bank, one tag a round, starting empty. Each round's
+    // lines are made dirty before the next round fills the other ways of their sets.
+    invalidate_all("commands before filling every way");
     clear_pools();
-    add_region(32, 32, 32, 32, 0);
-    $display("INFO cycle %0d: one line in every set of every bank", cycle);
+    $display("INFO cycle %0d: every way of every set of every bank", cycle);
     memory_knobs.read_latency_min = 2;
     memory_knobs.read_latency_max = 8;
     memory_knobs.write_latency_min = 2;
@@ -2337,30 +2491,60 @@ module hiz_cache_tb;
     memory_knobs.ar_ready_percent = 100;
     memory_knobs.aw_ready_percent = 100;
     memory_knobs.w_ready_percent = 100;
-    warm_pools(8000);
-    for (int b = 0; b < 4; b++) begin
-      update_quads(pool[b]);
+    every_way.delete();
+    for (int way = 0; way < 4; way++) begin
+      way_region(way, round_quads);
+      fill_quads(round_quads, 8000);
+      foreach (round_quads[i]) begin
+        push_update(lower_update(round_quads[i], 24), 0);
+        every_way.push_back(round_quads[i]);
+      end
+      wait_drained(6000);
+      $display("INFO cycle %0d: way %0d of every set filled and updated", cycle, way);
     end
     wait_cycles(model.strict_delay);
-    for (int b = 0; b < 4; b++) begin
-      test_quads(pool[b]);
-    end
-    flush_and_compare("commands every set", 2000);
+    probe_quads(every_way, 1, 12000);
+    flush_and_compare("commands every way", 4000);
 
-    // Test every line once after an invalidate. Each test must miss, because its result comes
+    // Reset the core with every way valid. Each test must then miss, because its result comes
     // before the slower read data of its line.
-    invalidate_all("commands every set");
+    $display("INFO cycle %0d: core reset with every way valid", cycle);
+    pulse_core_reset(4, 30);
+    wait_core_active();
+    wait_cycles(8);
     misses_before = model.must_miss_tests;
     memory_knobs.read_latency_min = 20;
     memory_knobs.read_latency_max = 40;
-    for (int b = 0; b < 4; b++) begin
-      foreach (pool[b][i]) begin
-        push_test(i % 2, new_test(i % 2, pool[b][i]), 0);
-      end
-    end
-    wait_drained(2000);
-    $display("INFO cycle %0d: every set tested after the invalidate, %0d tests before the read data of their lines", cycle,
+    probe_quads(every_way, 0, 8000);
+    $display("INFO cycle %0d: every way tested after the core reset, %0d tests before the read data of their lines", cycle,
              model.must_miss_tests - misses_before);
+    if (model.must_miss_tests - misses_before != longint'(every_way.size())) begin
+      report_error(cycle, $sformatf("only %0d of %0d tests after the core reset came before their read data",
+                                    model.must_miss_tests - misses_before, every_way.size()));
+    end
+
+    // refill every way and check the lines again
+    memory_knobs.read_latency_min = 2;
+    memory_knobs.read_latency_max = 8;
+    for (int way = 0; way < 4; way++) begin
+      way_region(way, round_quads);
+      fill_quads(round_quads, 8000);
+    end
+    wait_cycles(model.strict_delay);
+    probe_quads(every_way, 1, 12000);
+
+    // Test every line once after an invalidate, which must also miss everywhere
+    invalidate_all("commands every way");
+    misses_before = model.must_miss_tests;
+    memory_knobs.read_latency_min = 20;
+    memory_knobs.read_latency_max = 40;
+    probe_quads(every_way, 0, 8000);
+    $display("INFO cycle %0d: every way tested after the invalidate, %0d tests before the read data of their lines", cycle,
+             model.must_miss_tests - misses_before);
+    if (model.must_miss_tests - misses_before != longint'(every_way.size())) begin
+      report_error(cycle, $sformatf("only %0d of %0d tests after the invalidate came before their read data",
+                                    model.must_miss_tests - misses_before, every_way.size()));
+    end
     check_counters("commands");
   endtask
 
@@ -2536,6 +2720,9 @@ module hiz_cache_tb;
   initial begin
     cycle_limit = 60000;
     #1;
+    if (test_name == "commands") begin
+      cycle_limit = 150000;
+    end
     #(period_ns * cycle_limit);
     report_error(cycle, $sformatf("watchdog: run %s not finished after %0d core cycles", test_name, cycle_limit));
     $display("BENCH FAIL run %s: watchdog", test_name);
