@@ -57,9 +57,9 @@ test-placed-checks: $(BANK_BUILD)/3_3_place.odb
 # Pictures of both routed levels for the run records
 pictures: $(BANK_BUILD)/final.odb $(TOP_BUILD)/final.odb
 	mkdir -p build/pictures
-	ODB=$(BANK_BUILD)/final.odb OUT=build/pictures/hiz_bank_routed.png WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	ODB=$(BANK_BUILD)/final.odb OUT=build/pictures/hiz_bank_routed.png WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -exit flow/scripts/routed_picture.tcl
-	ODB=$(TOP_BUILD)/final.odb OUT=build/pictures/hiz_cache_routed.png WIDTH=1400 QT_QPA_PLATFORM=offscreen \
+	ODB=$(TOP_BUILD)/final.odb OUT=build/pictures/hiz_cache_routed.png WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -exit flow/scripts/routed_picture.tcl
 
 # Project checks of the targets that the sign-off command does not measure

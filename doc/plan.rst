@@ -684,11 +684,13 @@ Sign-off
 ~~~~~~~~
 
 Each level has a sign-off configuration, ``hiz_bank`` and ``hiz_cache``, on
-the specification's limits. CI runs the bench with the mutant check, the flow of
-the partition through placement with its early sign-off and the floorplan check,
-and the early sign-off of the top's synthesized netlist. The layout has not yet
-reached the clock tree, routing and GDS, so the full sign-off run and the
-project's own scripts for the targets below are still to come.
+the specification's limits. CI runs the bench with the mutant and coverage checks
+at both levels, the flow of the partition through placement with its early
+sign-off, the floorplan, utilization and four-state checks and the failing cases
+of the project's checks, and the early sign-off of the top's synthesized netlist.
+``make signoff`` rebuilds both levels to GDS, runs the command at both levels and
+then every project check, and prints one line for each step. Misses stand in
+``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -745,17 +747,23 @@ the run records.
 =======================================  ==============================================
 Figure                                   Value and run
 =======================================  ==============================================
-cells, partition                         27,270 (synthesis, partition placement run 5)
-cells, top                               31,708 (synthesis, top placement run 3)
-partition outline                        149.904 x 110.160 um, 53.8% starting
-                                         utilization (partition placement run 5)
-die                                      345.384 x 266.760 um (top placement run 3)
-setup at placement, SS, ideal clocks     +20.5 ps partition, +0.2 ps top
-merge loop at placement                  closes in one cycle, 21 ps of slack (partition
-                                         placement run 3)
+cells, partition                         27,270 synthesized, 32,731 routed (partition
+                                         sign-off, first full run)
+cells, top                               32,257 synthesized (top level clock tree and
+                                         routing)
+partition outline                        149.904 x 110.160 um, 54.3% starting
+                                         utilization (utilization script)
+die                                      345.384 x 266.760 um
+partition clock tree                     245 to 330 ps from its pin at SS (slow view),
+                                         52 ps of skew at its own registers
+top trunk                                263 ps from the pin to the root at SS, 71 ps of
+                                         it the driving cell into the climb to the arm
+partition power                          40.8 mW on the workload, 31.2 mW of it in the
+                                         SRAMs (estimate), 0.476% static drop
+setup after extraction, partition        -22.0 ps at SS (partition sign-off)
 =======================================  ==============================================
 
-These are still estimates, because no run has reached them: the partition port
-budget (until flat timing), the clock budgets (until the clock trees), the tag SRAM
-power (kept as the project's figure), the power of the logic (until the power
-check on the workload run) and the bump positions (until the GPU's bump map).
+These are still estimates or open: the partition port budget (until flat timing),
+the insertion delay across both levels (the partitions' registers are clocked
+about 600 ps after the edge at SS against 595 ps), the tag SRAM power (kept as the
+project's figure) and the bump positions (until the GPU's bump map).

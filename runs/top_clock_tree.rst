@@ -61,3 +61,23 @@ The worst setup paths after the tree are not those of the logic:
   core clock latency. The chain's ports should count from ``fabric_clk``.
 
 Both are faults of this first pass, listed in the pending list.
+
+Cloned clock gates without a clock
+----------------------------------
+
+Run 3 was routed globally (no overflow, setup -274.5 ps, hold +11.3 ps) and had
+started detailed routing when an early sign-off of its global-route database
+found registers without a clock:
+
+.. code-block:: text
+
+   fail clock/func: 58 register clock pins have no clock: u_request_crossbar.bank_upd_data[0]$_DFFE_PP_/CLK, ...
+   fail endpoints/func: 192 endpoints are unconstrained: clone_1__55100_/ENA, clone_1__55111_/ENA, ...
+
+The tree builder clones a clock gate whose registers are spread out, and with
+``-clk_nets`` its clones (``clone_1__55100_``, ``clone_1__55111_``,
+``clone_1__55112_``) came without a connection on CLK. The stage checks of the
+top run only at placement, so nothing stopped the flow. Detailed routing was
+stopped, and the tree stage now connects each clone's CLK to the net of the gate
+it was cloned from and stops on any other clock gate without a clock. Run 4 is
+run 3 with that step.

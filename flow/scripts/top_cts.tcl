@@ -109,6 +109,19 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
 
+# Clock the clock gates that the tree builder cloned
+# With -clk_nets the builder's clones of a spread-out clock gate come without a clock, which left 58
+# registers unclocked. Each clone takes the clock of the gate it was cloned from.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} continue
+  if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
+    error "clock gate [$inst getName] has no clock"
+  }
+  set original [$block findInst $original_name]
+  [$inst findITerm CLK] connect [[$original findITerm CLK] getNet]
+  puts "[$inst getName] clocked with $original_name"
+}
+
 # Hang each register file clock pin on the nearest leaf of the top branch
 set leaves {}
 foreach inst [$block getInsts] {

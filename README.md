@@ -8,22 +8,49 @@ crossbars, miss tracking, the memory and configuration interfaces and four regis
 files. It places four copies of one hardened bank partition, `hiz_bank`, each with a
 tag SRAM and four data SRAMs.
 
-![Top level, routed](runs/pictures/hiz_cache_routed.png)
+![Top level at global route](runs/pictures/hiz_cache_global_route.png)
 
-The RTL is frozen, and both levels have been taken to a routed GDS in a first full
-pass. The design is not signed off: the misses of that pass are listed in
-`signoff/pending` with their figures, and closing them is the next work.
+The RTL is frozen. In the first full pass the partition was taken to a routed GDS
+with its views and through a full sign-off run, and the top through its clock
+trunk and trees to global route on those views. The design is not signed off: the
+misses of the pass are listed in `signoff/pending` with their figures, and closing
+them is the next work.
 
 * Closed: the specification and its review, the protocol models, the frozen RTL of
   both levels, the testbench with its mutant and coverage checks, the constraints of
-  both modes, and both levels routed to GDS with DRC and LVS clean.
-* Open: setup and clock quality at both levels, the top's port and scan-input
-  constraints, the partition-level mutant draw, and a `make signoff` run from a
-  clean checkout (see the targets table and `signoff/pending`).
+  both modes, and the partition routed to GDS with DRC, LVS, IR drop, power,
+  equivalence and the RTL proof passing.
+* Open: setup and clock slew in the partition; the top's detailed route, GDS and
+  sign-off run, its clock-gate enables from the ports and the scan input of its
+  fabric chain; flat timing and the insertion and skew check across both levels;
+  and one `make signoff` run from a clean checkout (see `signoff/pending`).
 
 ## Targets
 
-TARGETS_TABLE
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Quad tests a cycle | at least 2.0 | 2.0000 | bench run `workload` | 1a302fc |
+| Updates a cycle | at least 0.5 | 0.5001 | bench run `workload` | 1a302fc |
+| Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles in every bank, spread 0 | latency per bank script | 1a302fc |
+| Setup at SS, partition | slack at least 0 | -22.0 ps on 49 endpoints (extracted) | Partition sign-off, first full run | 2949eb2 |
+| Hold at SS and FF, partition | slack at least 0 | +30.4 ps SS, +0.4 ps FF | Partition sign-off, first full run | 2949eb2 |
+| Setup at SS, top | slack at least 0 | -294.4 ps at global route (not routed) | Top level clock tree and routing | NEXTCOMMIT |
+| Hold at SS and FF, top | slack at least 0 | +13.2 ps at global route (not routed) | Top level clock tree and routing | NEXTCOMMIT |
+| Flat timing, both levels | slack at least 0 | not run: the top is not routed | | |
+| SLVT share | at most 35% | partition 11.7% (routed), top 8.9% (global route) | SLVT script | 2949eb2 |
+| Partition starting utilization | 54% | 54.3% | utilization script | 2949eb2 |
+| Plain channels | at most 12 um | none between partitions; 1.296 and 2.160 um at the die edge | channel script | NEXTCOMMIT |
+| Partition pins on top tracks | every pin | 2,288 of 2,288 | pin track script | NEXTCOMMIT |
+| Clock insertion delay | at most 595 ps | partition registers about 600 ps at SS (estimate at the top's tree) | Top level clock tree and routing | NEXTCOMMIT |
+| Skew across the hierarchy | at most 100 ps | partition alone 52 ps; across both levels not measured | Partition sign-off, first full run | 2949eb2 |
+| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.476%; top not run | Partition sign-off, first full run | 2949eb2 |
+| Partition cells | 22,000 planned, 1.5 x 44,000 at sign-off | 27,270 synthesized, 32,731 placed with tree and hold buffers | Partition sign-off, first full run | 2949eb2 |
+| Top cells | 16,000 planned, 1.5 x 32,000 at sign-off | 32,257 synthesized | Top level clock tree and routing | NEXTCOMMIT |
+| Mutants caught | 85% of 30, 70% of 20 in control | top draw 30 of 30, 17 of 20; partition draw 22 of 30 | Mutant check of the testbench; Partition sign-off | 1a302fc |
+| Coverage | 90% of lines and branches | top 99.7% and 99.7%, partition 100% and 100% | `make mutants`, `make coverage-bank` | b6af536 |
+| Scan shift | every chain | partition 4 of 4 chains (final netlist); top not run on a final netlist | scan shift script | 2949eb2 |
+| No control output unknown after reset | every control output | passes (209 cycles) | four-state script | 1a302fc |
+| DRC and LVS | clean | partition clean (0 markers beyond the stock ones); top not routed | Partition sign-off, first full run | 2949eb2 |
 
 Each run is recorded under `runs/` with its title as given here, and the table of
 runs is there too. The SRAMs and register files have only a typical timing view, so
