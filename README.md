@@ -34,18 +34,18 @@ them is the next work.
 | Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles in every bank, spread 0 | latency per bank script | 1a302fc |
 | Setup at SS, partition | slack at least 0 | -22.0 ps on 49 endpoints (extracted) | Partition sign-off, first full run | 2949eb2 |
 | Hold at SS and FF, partition | slack at least 0 | +30.4 ps SS, +0.4 ps FF | Partition sign-off, first full run | 2949eb2 |
-| Setup at SS, top | slack at least 0 | -294.4 ps at global route (not routed) | Top level clock tree and routing | NEXTCOMMIT |
-| Hold at SS and FF, top | slack at least 0 | +13.2 ps at global route (not routed) | Top level clock tree and routing | NEXTCOMMIT |
+| Setup at SS, top | slack at least 0 | -294.4 ps at global route (not routed) | Top level clock tree and routing | f4aae8c |
+| Hold at SS and FF, top | slack at least 0 | +13.2 ps at global route (not routed) | Top level clock tree and routing | f4aae8c |
 | Flat timing, both levels | slack at least 0 | not run: the top is not routed | | |
 | SLVT share | at most 35% | partition 11.7% (routed), top 8.9% (global route) | SLVT script | 2949eb2 |
 | Partition starting utilization | 54% | 54.3% | utilization script | 2949eb2 |
-| Plain channels | at most 12 um | none between partitions; 1.296 and 2.160 um at the die edge | channel script | NEXTCOMMIT |
-| Partition pins on top tracks | every pin | 2,288 of 2,288 | pin track script | NEXTCOMMIT |
-| Clock insertion delay | at most 595 ps | partition registers about 600 ps at SS (estimate at the top's tree) | Top level clock tree and routing | NEXTCOMMIT |
+| Plain channels | at most 12 um | none between partitions; 1.296 and 2.160 um at the die edge | channel script | f4aae8c |
+| Partition pins on top tracks | every pin | 2,288 of 2,288 | pin track script | f4aae8c |
+| Clock insertion delay | at most 595 ps | partition registers about 600 ps at SS (estimate at the top's tree) | Top level clock tree and routing | f4aae8c |
 | Skew across the hierarchy | at most 100 ps | partition alone 52 ps; across both levels not measured | Partition sign-off, first full run | 2949eb2 |
 | Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.476%; top not run | Partition sign-off, first full run | 2949eb2 |
 | Partition cells | 22,000 planned, 1.5 x 44,000 at sign-off | 27,270 synthesized, 32,731 placed with tree and hold buffers | Partition sign-off, first full run | 2949eb2 |
-| Top cells | 16,000 planned, 1.5 x 32,000 at sign-off | 32,257 synthesized | Top level clock tree and routing | NEXTCOMMIT |
+| Top cells | 16,000 planned, 1.5 x 32,000 at sign-off | 32,257 synthesized | Top level clock tree and routing | f4aae8c |
 | Mutants caught | 85% of 30, 70% of 20 in control | top draw 30 of 30, 17 of 20; partition draw 22 of 30 | Mutant check of the testbench; Partition sign-off | 1a302fc |
 | Coverage | 90% of lines and branches | top 99.7% and 99.7%, partition 100% and 100% | `make mutants`, `make coverage-bank` | b6af536 |
 | Scan shift | every chain | partition 4 of 4 chains (final netlist); top not run on a final netlist | scan shift script | 2949eb2 |
