@@ -35,7 +35,10 @@ bank CTS run 4 (committed flow)         GDS, views      -22.0     -409      -1.2
 bank sign-off, first full run           sign-off        -22.0     -409      +0.4    0         0      4,879           Partition sign-off, first full run
 top CTS run 1                           clock tree      -379.7    n/a       -319.4  n/a       n/a    n/a             Top level clock tree and routing
 top CTS run 2                           clock tree      -446.4    n/a       -134.8  n/a       n/a    n/a             Top level clock tree and routing
-top CTS run 3 (committed flow)          clock tree      -365.1    n/a       -184.1  n/a       n/a    n/a             Top level clock tree and routing
+top CTS run 3                           clock tree      -365.1    n/a       -184.1  n/a       n/a    n/a             Top level clock tree and routing
+top CTS run 3 (unclocked clones)        global route    -274.5    n/a       +11.3   0         n/a    n/a             Top level clock tree and routing
+top run 4 (committed flow)              global route    -294.4    n/a       +13.2   0         n/a    n/a             Top level clock tree and routing
+project checks, first pass              checks          n/a       n/a       n/a     n/a       n/a    n/a             Project checks, first pass
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The layout pictures of the latest runs are in the pictures folder beside this

@@ -81,3 +81,22 @@ top run only at placement, so nothing stopped the flow. Detailed routing was
 stopped, and the tree stage now connects each clone's CLK to the net of the gate
 it was cloned from and stops on any other clock gate without a clock. Run 4 is
 run 3 with that step.
+
+Run 4
+-----
+
+=============================  ===============  ===============
+Figure                         Run 3            Run 4
+=============================  ===============  ===============
+setup, hold after the tree     -366.6, +8.5     -385.9, +8.5
+hold buffers                   7,669            7,545
+setup, hold at global route    -274.5, +11.3    -294.4, +13.2
+GR overflow                    0                0
+GR usage, M2 to M7             17.5%            17.6%
+unclocked registers            58               0
+=============================  ===============  ===============
+
+Run 4's early sign-off on its global-route database passes the constraint
+checks (19 of 19 constrained, 23 of 23 SDC, 3 of 3 exceptions). Its detailed
+route was not started in this pass, for the reason given in the pending list.
+The picture of the top at global route is ``pictures/hiz_cache_global_route.png``.
