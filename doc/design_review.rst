@@ -73,7 +73,7 @@ made yet, because the layout has not reached routing.
      - high
      - The line state flops are cleared by reset, so all lines are invalid. The
        integration notes say that cached updates are lost with a core reset.
-     - core_reset, four-state simulation (Icarus)
+     - core_reset, four-state simulation (Icarus), which passes
    * - DR-7
      - A read response from before a core reset installs old data for a new
        line, a reset between AW and W pairs the next W with the old address, and
@@ -129,7 +129,8 @@ made yet, because the layout has not reached routing.
      - low
      - One pin layer for each edge, M4 on the east edge and M5 on the north
        edge.
-     - the floorplan check of pin tracks
+     - the floorplan check of pin tracks, and the pin track script on the top's
+       database (2,288 of 2,288 pins on a track)
    * - DR-13
      - The plan left an update to a quad that is not cached undefined, and
        dropping it leaves memory with bounds that no longer enclose the depths.
@@ -160,7 +161,8 @@ made yet, because the layout has not reached routing.
      - medium
      - The power of each partition, from its workload run, is applied at its
        supply pins in the top's run.
-     - the top's sign-off ir check (not yet run)
+     - the top's sign-off ir check (not yet run: the top is not routed). The
+       partition's own run gives 40.8 mW and 0.476% of drop.
    * - DR-17
      - Tests to one quad in every cycle can keep its set busy so that its fill does
        not issue, and two test ports on one bank can take all slots so that merge
