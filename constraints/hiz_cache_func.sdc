@@ -77,10 +77,19 @@ set_output_delay {*}$fabric_outside -max 730 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # Scan and test ports
-set_input_delay {*}$core_outside -max 450 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core_outside -max 400 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Chain 19 runs on fabric_clk, so its ports count from that clock.
+set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+  scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
+  scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
+set_input_delay {*}$core_outside -max 450 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 400 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$fabric_outside -max 450 [get_ports {scan_in[19]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$fabric_outside -max 400 [get_ports {scan_out[19]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[19]}]
 
 # Resets
 # Both resets are asserted asynchronously and released through synchronizers of their own clock. Bound their paths
