@@ -60,7 +60,10 @@ The worst setup paths after the tree are not those of the logic:
   core clock's mean arrival, and the crossing's maximum delay then sees 637 ps of
   core clock latency. The chain's ports should count from ``fabric_clk``.
 
-Both are faults of this first pass, listed in the pending list.
+Both are faults of this first pass. The second was corrected in the constraints
+after run 4 (chain 19's ports now count from ``fabric_clk``), and the early
+sign-off of the synthesized top passes with it. The first stands in the pending
+list.
 
 Cloned clock gates without a clock
 ----------------------------------
