@@ -85,3 +85,24 @@ bars of 85% and 70%. The survivors are 97 and 100 as before, and 108:
   latency of tests under update traffic grows. The bench has no latency bound for
   tests behind updates to other quads, because the specification gives none under
   contention, so the mutant survives. It is a gap in the bench and not yet closed.
+
+Partition draw
+--------------
+
+The partition's own sign-off run draws its mutants from the partition's modules
+alone, with the top's bench around ``u_bank0``. Its first run caught 22 of 30: the
+survivors were faults of one set of the line-state flops (sets 50, 62 and 182),
+one bit of the miss queue's key compare, the merge buffer's retire select and a
+merge-buffer search on operations that use no lookup result. Three sweeps were
+added to the bench: every way of every set of every bank filled, made dirty,
+probed with tests that must cull and accept at the stored bounds, flushed, then
+reset and invalidated and probed again as absent (``commands``); pairs of misses
+one key bit apart in every bank (``same_set``); and merge-buffer retirement in
+every slot across an entry's write-back (``same_set``). The same draw then caught
+29 of 30 and 20 of 20 in control logic, and the top's draw stayed at 30 of 30 and
+17 of 20. The bench takes about 5.3 s.
+
+The survivor, 16, makes the merge buffer search on fill writes, write-backs and
+flush reads too. None of them uses the result, and the only effect is that a
+clean entry that already equals the SRAM is freed two cycles later, which moves
+no result and no memory content at the ports.

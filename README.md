@@ -20,10 +20,10 @@ them is the next work.
   both levels, the testbench with its mutant and coverage checks, the constraints of
   both modes, and the partition routed to GDS with DRC, LVS, IR drop, power,
   equivalence and the RTL proof passing.
-* Open: setup and clock slew in the partition; the top's detailed route, GDS and
-  sign-off run, its clock-gate enables from the ports and the scan input of its
-  fabric chain; flat timing and the insertion and skew check across both levels;
-  and one `make signoff` run from a clean checkout (see `signoff/pending`).
+* Open: setup and clock slew in the partition; the top's rebuild on its corrected
+  scan constraints, its detailed route, GDS and sign-off run, and its clock-gate
+  enables from the ports; flat timing and the insertion and skew check across both
+  levels; and one `make signoff` run from a clean checkout (see `signoff/pending`).
 
 ## Targets
 
@@ -44,10 +44,10 @@ them is the next work.
 | Clock insertion delay | at most 595 ps | partition registers about 600 ps at SS (estimate at the top's tree) | Top level clock tree and routing | f4aae8c |
 | Skew across the hierarchy | at most 100 ps | partition alone 52 ps; across both levels not measured | Partition sign-off, first full run | 2949eb2 |
 | Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.476%; top not run | Partition sign-off, first full run | 2949eb2 |
-| Partition cells | 22,000 planned, 1.5 x 44,000 at sign-off | 27,270 synthesized, 32,731 placed with tree and hold buffers | Partition sign-off, first full run | 2949eb2 |
-| Top cells | 16,000 planned, 1.5 x 32,000 at sign-off | 32,257 synthesized | Top level clock tree and routing | f4aae8c |
-| Mutants caught | 85% of 30, 70% of 20 in control | top draw 30 of 30, 17 of 20; partition draw 22 of 30 | Mutant check of the testbench; Partition sign-off | 1a302fc |
-| Coverage | 90% of lines and branches | top 99.7% and 99.7%, partition 100% and 100% | `make mutants`, `make coverage-bank` | b6af536 |
+| Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 32,731 placed with tree and hold buffers | Partition sign-off, first full run | 2949eb2 |
+| Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,257 synthesized | Top level clock tree and routing | f4aae8c |
+| Mutants caught | 85% of 30, 70% of 20 in control | top draw 30 of 30, 17 of 20; partition draw 29 of 30, 20 of 20 | Mutant check of the testbench | 37a834f |
+| Coverage | 90% of lines and branches | top 99.9% and 99.8%, partition 100% and 100% | `make mutants`, `make coverage-bank` | 37a834f |
 | Scan shift | every chain | partition 4 of 4 chains (final netlist); top not run on a final netlist | scan shift script | 2949eb2 |
 | No control output unknown after reset | every control output | passes (209 cycles) | four-state script | 1a302fc |
 | DRC and LVS | clean | partition clean (0 markers beyond the stock ones); top not routed | Partition sign-off, first full run | 2949eb2 |
