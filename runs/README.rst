@@ -39,6 +39,7 @@ top CTS run 3                           clock tree      -365.1    n/a       -184
 top CTS run 3 (unclocked clones)        global route    -274.5    n/a       +11.3   0         n/a    n/a             Top level clock tree and routing
 top run 4 (committed flow)              global route    -294.4    n/a       +13.2   0         n/a    n/a             Top level clock tree and routing
 project checks, first pass              checks          n/a       n/a       n/a     n/a       n/a    n/a             Project checks, first pass
+mutants, partition draw                 RTL bench       n/a       n/a       n/a     n/a       n/a    n/a             Mutant check of the testbench
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The layout pictures of the latest runs are in the pictures folder beside this
