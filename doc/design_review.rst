@@ -11,8 +11,8 @@ the centred bumps and the top's placement density. Bench runs are named as in "P
 section Verification. Every bench run and both protocol models named here pass on
 the current design, and the floorplan, placement, clock tree, routing and
 sign-off runs are recorded in the run records. The top's static IR-drop check
-(DR-16) has run on the routed top of run 6 ("Top level clock tree and routing")
-with its first mesh, and has not yet run on the current mesh.
+(DR-16, DR-19) has run on the routed top of run 11 ("Top level route and
+sign-off") with the current mesh and passes.
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +164,9 @@ with its first mesh, and has not yet run on the current mesh.
      - medium
      - The power of each partition, from its workload run, is applied at its
        supply pins in the top's run.
-     - the top's sign-off ir check, which read 6.11% on VDD and 5.46% on VSS
-       on the routed top of run 6 with the first mesh ("Top level density, power
-       mesh and netlist faults") and has not yet run on the current mesh. The
+     - the top's sign-off ir check, which read 2.43% on VDD and 2.42% on VSS
+       on the routed top of run 11 with the current mesh ("Top level route and
+       sign-off"), against 6.11% and 5.46% with the first mesh of run 6. The
        partition's first full sign-off run gives 40.8 mW and 0.476% of drop.
    * - DR-17
      - Tests to one quad in every cycle can keep its set busy so that its fill does
@@ -190,7 +190,7 @@ with its first mesh, and has not yet run on the current mesh.
      - medium
      - The plan states the 0.7 V basis, the top's 201 mW from run 6 and the
        expected drop of 1.1 to 1.8% as an estimate.
-     - the top's sign-off ir check on the new mesh
+     - the top's sign-off ir check on the new mesh (2.43% on VDD, run 11)
    * - DR-20
      - The plan gave no strap offset. With the straps at multiples of 7.2 um a
        pad would lie over one whole strap of its rail and two partly, not the

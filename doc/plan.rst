@@ -528,9 +528,10 @@ top needs the same wire and its crossbar select and setup, so an output must be 
 the pin 350 ps after the edge, and its external delay is 909 - 350 = 559 ps. The
 partition then has 323 ps from its output registers to its pins. The budgets are
 kept in the partition's sign-off configuration, with the drivers and loads of the
-top's limits. Flat timing of both routed levels read -94 ps of setup at SS on the
-top of run 6 ("Top level clock tree and routing", section Run 6 routed), so the
-split is not yet confirmed.
+top's limits. Flat timing of both routed levels read -82 ps of setup at SS on the
+top of run 11 ("Top level route and sign-off"), with the worst paths from a
+partition's output register into the top's clock-gate enables, so the split is
+not yet confirmed.
 
 Clock and power
 ---------------
@@ -610,8 +611,10 @@ rules allow, with a VDD and VSS pair every 7.2 um. The mesh then has about
 of the nominal 0.7 V, as the sign-off check reads it. A hand estimate of the new
 mesh between the bumps gives 27 to 43 mV an ampere on each rail, so the top's
 201 mW of run 6 (0.29 A) should drop about 8 to 12 mV, 1.1 to 1.8%, before the
-vias and the M7 straps add theirs. This is an estimate, and the IR check has not
-yet run on the new mesh. The M8 and M9 straps start 3.6 um into the core with
+vias and the M7 straps add theirs. The sign-off's IR check read 2.43% on VDD and
+2.42% on VSS on the routed top of run 11 ("Top level route and sign-off"), within
+the 2.5% share and above the hand estimate, which leaves out the vias and the M7
+straps. The M8 and M9 straps start 3.6 um into the core with
 1.6 um between the rails, so two whole straps of a bump's rail lie under its
 pad, 1.4 and 5.8 um either side of its centre for one rail and 2.2 and 5.0 um for
 the other. The grid is fed from the flip-chip bumps over the
@@ -811,9 +814,9 @@ top trunk                                263 ps from the pin to the root's outpu
                                          (top level clock tree and routing, section
                                          Trunk and root), and 242.4 ps to the clock pin
                                          of ``u_bank0`` with the two BUFx24 of run 5
-insertion delay, both levels             420.0 to 556.2 ps at SS, 136.2 ps of skew (flat
-                                         timing, top level clock tree and routing,
-                                         run 6)
+insertion delay, both levels             460.6 to 543.4 ps at SS, 82.8 ps of skew (flat
+                                         timing, top level route and sign-off,
+                                         run 11)
 partition power                          40.8 mW on the workload, 31.2 mW of it in the
                                          SRAMs (estimate), 0.476% static drop
                                          (partition sign-off, first full run)
@@ -821,8 +824,7 @@ setup after extraction, partition        -22.0 ps at SS (partition sign-off)
 =======================================  ==============================================
 
 These are still estimates or open: the partition port budget, which flat timing
-has not yet confirmed, the skew across both levels, the tag SRAM power (kept as
-the project's figure) and the bump positions (until the GPU's bump map). Flat
-timing, sign-off and the IR check have not yet run on the top's current flow,
-with its placement at 0.40 density, the wider mesh and the netlist synthesized
-with ``-nofsm``.
+has not yet confirmed, the tag SRAM power (kept as the project's figure) and the
+bump positions (until the GPU's bump map). Flat timing, sign-off and the IR check
+ran on the routed top of run 11 ("Top level route and sign-off"), which misses
+setup, hold at FF, slew and port-register skew.

@@ -57,6 +57,8 @@ make signoff, clean clone (1578f60)     top route       n/a       n/a       n/a 
 top run 9 (run 8 routed, 14 threads)    route pass 48   n/a       n/a       n/a     0         1      n/a             Top level route to its last marker
 top run 10 (clock alignment)            global route    -105.2    -29,655   +4.9    0         n/a    n/a             Top level clock alignment
 top run 11 (gate copies, enable bufs)   global route    -54.1     -6,783    +5.1    0         n/a    n/a             Top level clock alignment
+top run 11, routed and extracted        GDS             -74.5     -7,964    -14.2   0         0      6,011           Top level route and sign-off
+top sign-off, run 11 (full run)         sign-off        -74.5     -7,941    -9.0    0         0      6,011           Top level route and sign-off
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The layout pictures of the latest runs are in the pictures folder beside this

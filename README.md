@@ -12,30 +12,25 @@ tag SRAM and four data SRAMs.
 
 The RTL is frozen. In the first full pass the partition was taken to a routed GDS
 with its views and through full sign-off runs (the last one SIGNOFF OPEN, with
-only setup, clock slew and data slew open), and the top on those views through
-its clock trunk and trees to a routed GDS without a marker (top run 6), with flat
-timing and the scan shift run on the final netlists of both levels. Two partial
-sign-off runs of that top found faults in its flow, which are fixed: one tie cell
-with 288 loads, a netlist whose FSM recoding the RTL check could not match, a free
-reset in the shift constraints and a power mesh that dropped 6.1%. The top with
-those fixes (run 8) reached global route in a `make signoff` run from a clean
-checkout. Its detailed route, run again on 14 threads (run 9), ended after 4 h 17
-min with one short at a partition pin, and the stage, which then stopped before
-writing its database, now keeps the database with its markers for the sign-off
-to judge. The design is not signed off:
-the misses are listed in `signoff/pending` with their figures, and closing them
-is the next work.
+only setup, clock slew and data slew open). The top was routed on those views
+without a marker (run 11, with the aligned clock tree) and went through a full
+sign-off run in both modes. Equivalence, crossings, DRC, LVS, routing and power
+pass there, the RTL check and IR drop fail only on their pending rows (now
+removed, since nothing failed under them), and setup, hold at FF, slew and
+port-register skew stay open. Flat timing, the clock insertion and skew check across both
+levels and the scan shift ran on the final netlists of both levels. The design is
+not signed off: the misses are listed in `signoff/pending` with their figures,
+and closing them is the next work.
 
 * Closed: the specification and its review, the protocol models, the frozen RTL of
   both levels, the testbench with its mutant and coverage checks, the constraints of
-  both modes, and the partition routed to GDS with DRC, LVS, IR drop, power,
-  equivalence and the RTL proof passing.
-* Open: the partition's setup, clock slew and data slew. The top's setup, flat
-  hold at FF, port-register skew and skew across both levels. A full sign-off run
-  of a routed top, and with it the top's IR drop, slew, DRC and RTL check on the
-  current flow. One `make signoff` run end to end, which the top's detailed route
-  of over four hours has kept from finishing (see `signoff/pending`). Pin access at
-  the partitions' edges, where run 9's last marker stood.
+  both modes, the partition routed to GDS with DRC, LVS, IR drop, power,
+  equivalence and the RTL proof passing, and the top's DRC, LVS, IR drop,
+  equivalence, RTL check, clock insertion and skew across both levels.
+* Open: the partition's setup, clock slew and data slew. The top's setup, hold at
+  FF, slew and port-register skew, and flat setup and hold. One `make signoff`
+  run end to end, which the top's detailed route of about four hours has kept
+  from finishing (see `signoff/pending`).
 
 ## Targets
 
@@ -46,23 +41,23 @@ is the next work.
 | Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles in every bank, spread 0 | latency per bank script | 1a302fc |
 | Setup at SS, partition | slack at least 0 | -22.0 ps on 49 endpoints (extracted) | Partition sign-off, first full run | 2949eb2 |
 | Hold at SS and FF, partition | slack at least 0 | +30.4 ps SS, +0.4 ps FF | Partition sign-off, first full run | 2949eb2 |
-| Setup at SS, top | slack at least 0 | -94.3 ps on 367 endpoints (sign-off on the routed top, run 6); -86.7 ps at global route in run 8 | Top level clock tree and routing | 84ee90c |
-| Hold at SS and FF, top | slack at least 0 | passes in sign-off on the partition's views; flat timing -7 ps at FF on 65 endpoints | Top level clock tree and routing | 84ee90c |
-| Flat timing, both levels | slack at least 0 | func: setup -94 ps SS, hold -7 ps FF; shift: setup -1,532 ps SS on one reset endpoint (the shift constraints of that run, since corrected), hold +2 ps FF | flat timing script | 84ee90c |
-| SLVT share | at most 35% | partition 11.7%, top 10.5% (both routed) | SLVT script | 84ee90c |
+| Setup at SS, top | slack at least 0 | -74.5 ps on 422 endpoints (sign-off on the routed top, run 11) | Top level route and sign-off | dc2ee5f |
+| Hold at SS and FF, top | slack at least 0 | SS passes; FF -9.0 ps on 35 endpoints into the fill buffer's register file (sign-off, run 11) | Top level route and sign-off | dc2ee5f |
+| Flat timing, both levels | slack at least 0 | func: setup -82 ps SS on 913 endpoints, hold -9 ps FF on 99; shift: setup +711 ps SS, hold +24 ps SS and +5 ps FF | flat timing script, Top level route and sign-off | dc2ee5f |
+| SLVT share | at most 35% | partition 11.7%, top 13.5% (both routed) | SLVT script, Top level route and sign-off | dc2ee5f |
 | Partition starting utilization | 54% | 54.3% | utilization script | 2949eb2 |
-| Plain channels | at most 12 um | 12 gaps, none plain and wider than 12 um (routed top) | channel script | 84ee90c |
-| Partition pins on top tracks | every pin | 2,288 of 2,288 (routed top) | pin track script | 84ee90c |
-| Clock insertion delay | at most 595 ps | 420.0 to 556.2 ps at SS across both levels (routed, extracted) | flat timing script | 84ee90c |
-| Skew across the hierarchy | at most 100 ps | 136.2 ps across both levels at SS; partition alone 52 ps | flat timing script | 84ee90c |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.476%; top 6.11% VDD, 5.46% VSS with the first mesh (run 6), the wider mesh not yet checked (estimate 1.1 to 1.8%) | Partition sign-off, first full run; top level clock tree and routing | 2949eb2, 84ee90c |
+| Plain channels | at most 12 um | 12 gaps, none plain and wider than 12 um (routed top) | channel script, Top level route and sign-off | dc2ee5f |
+| Partition pins on top tracks | every pin | 2,288 of 2,288 (routed top) | pin track script, Top level route and sign-off | dc2ee5f |
+| Clock insertion delay | at most 595 ps | 460.6 to 543.4 ps at SS across both levels (routed, extracted) | flat timing script, Top level route and sign-off | dc2ee5f |
+| Skew across the hierarchy | at most 100 ps | 82.8 ps across both levels at SS; port-register skew at the top 56.9 ps SS against 45.45 ps (sign-off) | flat timing script, Top level route and sign-off | dc2ee5f |
+| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.476%; top 2.43% VDD, 2.42% VSS | Partition sign-off, first full run; Top level route and sign-off | 2949eb2, dc2ee5f |
 | Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 32,731 placed with tree and hold buffers | Partition sign-off, first full run | 2949eb2 |
-| Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,095 synthesized with `-nofsm` | Top level density, power mesh and netlist faults | a2f135f |
+| Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,095 synthesized with `-nofsm`, 39,245 routed with tree and hold buffers | Top level route and sign-off | dc2ee5f |
 | Mutants caught | 85% of 30, 70% of 20 in control | top draw 30 of 30, 18 of 20; partition draw 29 of 30, 20 of 20 | Mutant check of the testbench | 49d05fd |
 | Coverage | 90% of lines and branches | top 99.9% and 99.8%, partition 100% and 100% | `make mutants`, `make coverage-bank` | 37a834f |
-| Scan shift | every chain | 4 of 4 partition chains and 20 of 20 top chains on the final netlists | scan shift script | 84ee90c |
-| No control output unknown after reset | every control output | passes (209 cycles) | four-state script | 1a302fc |
-| DRC and LVS | clean | partition clean (0 markers beyond the stock ones); top run 6 routed without a router marker and LVS passes, its DRC not yet run to the end | Partition sign-off, first full run; top level clock tree and routing | 2949eb2, 84ee90c |
+| Scan shift | every chain | 4 of 4 partition chains and 20 of 20 top chains on the final netlists | scan shift script, Top level route and sign-off | dc2ee5f |
+| No control output unknown after reset | every control output | passes | four-state script, Top level route and sign-off | dc2ee5f |
+| DRC and LVS | clean | partition clean (0 markers beyond the stock ones); top routed without a router marker, DRC passes on the sign-off's 189 sampled windows and LVS passes (run 11) | Partition sign-off, first full run; Top level route and sign-off | 2949eb2, dc2ee5f |
 
 Each run is recorded under `runs/` with its title as given here, and the table of
 runs is there too. The SRAMs and register files have only a typical timing view, so
