@@ -59,6 +59,8 @@ top run 10 (clock alignment)            global route    -105.2    -29,655   +4.9
 top run 11 (gate copies, enable bufs)   global route    -54.1     -6,783    +5.1    0         n/a    n/a             Top level clock alignment
 top run 11, routed and extracted        GDS             -74.5     -7,964    -14.2   0         0      6,011           Top level route and sign-off
 top sign-off, run 11 (full run)         sign-off        -74.5     -7,941    -9.0    0         0      6,011           Top level route and sign-off
+make signoff, clean clone (bb922e9)     sign-off        -81.3     -16,190   -0.5    0         0      6,006           Sign-off from a clean checkout
+top run 12 trial (region, strips)       clock tree      -120.7    n/a       +7.9    stopped   n/a    n/a             Top level closure trial
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The layout pictures of the latest runs are in the pictures folder beside this

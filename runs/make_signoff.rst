@@ -85,3 +85,80 @@ partition's 1 h 31 min, about 1 h 10 min for the top up to global route, four to
 five hours of the top's detailed route on 10 threads and about an hour for the
 top's sign-off.
 
+
+Third run
+---------
+
+``make signoff THREADS=10`` was started in a fresh clone of commit bb922e9, with
+an empty build folder and an empty HOME, at 06:13. Nothing else of weight ran
+beside it, apart from a trial of the top's flow at the lowest priority. The
+partition reached its views in 1 h 08 min, 48.5 min of it in detailed routing:
+
+.. code-block:: text
+
+   2026-12-22 06:15 synthesis done, 27270 cells, SLVT 19.9%
+   2026-12-22 06:30 global route, setup 10.2 ps, hold 13.2 ps (300 s)
+   2026-12-22 07:18 detailed route, no markers (2910 s)
+   2026-12-22 07:19 final database, extracted setup -22.0 ps, hold -1.2 ps (55 s)
+   2026-12-22 07:21 fast view written (27 s)
+
+Its ``final.v`` and ``final.def`` again have the SHA-256 of the two earlier runs
+(``95d2bd99...`` and ``14818932...``). The 72 min of detailed routing in the
+second run came from the cores that other work shared then. The partition's
+sign-off gave the same SIGNOFF OPEN as before.
+
+The top took 32 min from synthesis to global route, against 1 h 10 min in the
+second run:
+
+.. code-block:: text
+
+   2026-12-22 07:33 placement repaired: worst setup slack -5.2 ps, 34143 cells, SLVT 13.7%
+   2026-12-22 07:37 cts: trunk of 2 buffers, 0 delay buffers, setup -173.7 ps, hold -87.2 ps at SS
+   2026-12-22 07:46 timing repaired after the tree, setup -35.4 ps, hold 7.6 ps
+   2026-12-22 07:53 global route, setup -77.4 ps, hold 5.0 ps
+
+Up to the tree the top repeated run 11 byte for byte (``3_3_place.odb`` and
+``4_1_cts.odb`` have the same SHA-256). The repair after the tree printed the
+same figures, but ``optimize_mirroring`` mirrored 15,929 cells where run 11's
+stage mirrored 15,927, and from there the databases differ. The global route
+then read -77.4 ps of setup where run 11 read -54.1 ps. This stage is therefore
+not repeatable, and a rebuild does not give run 11's layout.
+
+The detailed route took 2 h 44 min on 14 threads, against 3 h 59 min in run 11,
+and ended with no marker after seven passes (13,262, 1,826, 1,220, 33, 5, 5, 0).
+The long single-worker passes of run 11 did not occur on this layout. The top's
+sign-off (10 jobs) and the project's checks (four threads) followed, and the run
+ended at 11:36, 5 h 22 min after it started:
+
+.. code-block:: text
+
+   2026-12-22 10:39 detailed route, 0 markers
+   2026-12-22 10:41 final database, extracted setup -81.3 ps, hold -5.7 ps
+   signoff_bank       ok    SIGNOFF OPEN hiz_bank (not signed off): 23 passed; open: slack, clocks, electrical; ...
+   signoff_top        ok    SIGNOFF OPEN hiz_cache (not signed off): 24 passed; open: slack, clocks, electrical, levels; ...
+   flat_timing        FAIL  FAIL flat timing
+   make signoff: some steps failed
+
+This is the first run of ``make signoff`` from a clean checkout to the end. It
+does not sign the design off. The top compares with run 11 as follows (sign-off
+figures, extracted):
+
+============================  ========================  ========================
+Item                          Run 11                    This run
+============================  ========================  ========================
+Setup at SS                   -74.5 ps, 422 endpoints   -81.3 ps, 702 endpoints
+Hold at FF                    -9.0 ps, 35 endpoints     -0.5 ps, 1 endpoint
+Slew misses SS / TT / FF      112 / 35 / 34             98 / 20 / 33
+Port-register skew at SS      56.9 ps                   49.9 ps (7 over)
+DRC, LVS, routing, IR drop    pass                      pass
+Flat setup at SS              -82 ps, 913 endpoints     -105 ps, 978 endpoints
+Flat hold at FF               -9 ps, 99 endpoints       -10 ps, 126 endpoints
+Clock insertion, skew         460.6-543.4 ps, 82.8      459.5-551.3 ps, 91.8
+============================  ========================  ========================
+
+Scan shift (4 and 20 chains), the four-state run, utilization (54.3%), channels,
+SLVT (11.7% and 13.5%), pin tracks (2,288 of 2,288) and latency per bank (9
+edges in every bank) pass. The worst setup path now runs from ``u_bank1``'s
+``rsp_data[16]`` to the enable of clock gate ``_54767_`` in the result queue.
+The recorded figures are in ``runs/signoff.csv``. The layout pictures in the
+pictures folder are still those of run 11.

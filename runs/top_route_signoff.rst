@@ -42,7 +42,17 @@ face the back of the fill and eviction register files, which stand 2.16 um (two
 halos) from the partition's edge and block M1 to M4, so a wire leaving an M4 pin
 there must climb to M5 within that gap. Run 9's last marker was a pin of the same
 edge (``miss_key[8]`` at y 207.0 um). The router's tail of 40 short passes was
-spent on these pins.
+spent on these pins, and so was most of passes 4 and 5. Their CPU time is close
+to their elapsed time, so one worker ran alone for most of each pass:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 00:44:04, elapsed time = 00:27:27    (pass 4, 39 to 13 markers)
+   [INFO DRT-0267] cpu time = 00:13:14, elapsed time = 00:12:51    (pass 5, 13 markers)
+
+In pass 4 the step from 80% to 90% of the workers took 22 of the 27 minutes. A
+clear access beside those pins should therefore save most of passes 4 to 6,
+about an hour of the four.
 
 Sign-off
 --------

@@ -28,9 +28,11 @@ and closing them is the next work.
   equivalence and the RTL proof passing, and the top's DRC, LVS, IR drop,
   equivalence, RTL check, clock insertion and skew across both levels.
 * Open: the partition's setup, clock slew and data slew. The top's setup, hold at
-  FF, slew and port-register skew, and flat setup and hold. One `make signoff`
-  run end to end, which the top's detailed route of about four hours has kept
-  from finishing (see `signoff/pending`).
+  FF, slew and port-register skew, and flat setup and hold (see `signoff/pending`).
+* `make signoff` has run once from a clean checkout to the end (commit bb922e9,
+  5 h 22 min): SIGNOFF OPEN at both levels, flat timing failing, every other
+  project check passing. Its top is not byte for byte run 11, because the repair
+  after the clock tree does not repeat, and its figures are those in the table.
 
 ## Targets
 
@@ -41,15 +43,15 @@ and closing them is the next work.
 | Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles in every bank, spread 0 | latency per bank script | 1a302fc |
 | Setup at SS, partition | slack at least 0 | -22.0 ps on 49 endpoints (extracted) | Partition sign-off, first full run | 2949eb2 |
 | Hold at SS and FF, partition | slack at least 0 | +30.4 ps SS, +0.4 ps FF | Partition sign-off, first full run | 2949eb2 |
-| Setup at SS, top | slack at least 0 | -74.5 ps on 422 endpoints (sign-off on the routed top, run 11) | Top level route and sign-off | dc2ee5f |
-| Hold at SS and FF, top | slack at least 0 | SS passes; FF -9.0 ps on 35 endpoints into the fill buffer's register file (sign-off, run 11) | Top level route and sign-off | dc2ee5f |
-| Flat timing, both levels | slack at least 0 | func: setup -82 ps SS on 913 endpoints, hold -9 ps FF on 99; shift: setup +711 ps SS, hold +24 ps SS and +5 ps FF | flat timing script, Top level route and sign-off | dc2ee5f |
+| Setup at SS, top | slack at least 0 | -81.3 ps on 702 endpoints (sign-off of the routed top) | Sign-off from a clean checkout, third run | bb922e9 |
+| Hold at SS and FF, top | slack at least 0 | SS passes; FF -0.5 ps on 1 endpoint, a scan input (sign-off) | Sign-off from a clean checkout, third run | bb922e9 |
+| Flat timing, both levels | slack at least 0 | func: setup -105 ps SS with 978 violating endpoints, hold -10 ps FF on 126 (run 11: -82 ps and -9 ps) | flat timing script, Sign-off from a clean checkout, third run | bb922e9 |
 | SLVT share | at most 35% | partition 11.7%, top 13.5% (both routed) | SLVT script, Top level route and sign-off | dc2ee5f |
 | Partition starting utilization | 54% | 54.3% | utilization script | 2949eb2 |
 | Plain channels | at most 12 um | 12 gaps, none plain and wider than 12 um (routed top) | channel script, Top level route and sign-off | dc2ee5f |
 | Partition pins on top tracks | every pin | 2,288 of 2,288 (routed top) | pin track script, Top level route and sign-off | dc2ee5f |
-| Clock insertion delay | at most 595 ps | 460.6 to 543.4 ps at SS across both levels (routed, extracted) | flat timing script, Top level route and sign-off | dc2ee5f |
-| Skew across the hierarchy | at most 100 ps | 82.8 ps across both levels at SS; port-register skew at the top 56.9 ps SS against 45.45 ps (sign-off) | flat timing script, Top level route and sign-off | dc2ee5f |
+| Clock insertion delay | at most 595 ps | 459.5 to 551.3 ps at SS across both levels (routed, extracted) | flat timing script, Sign-off from a clean checkout, third run | bb922e9 |
+| Skew across the hierarchy | at most 100 ps | 91.8 ps across both levels at SS; port-register skew at the top 49.9 ps SS against 45.45 ps (sign-off) | flat timing script, Sign-off from a clean checkout, third run | bb922e9 |
 | Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.476%; top 2.43% VDD, 2.42% VSS | Partition sign-off, first full run; Top level route and sign-off | 2949eb2, dc2ee5f |
 | Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 32,731 placed with tree and hold buffers | Partition sign-off, first full run | 2949eb2 |
 | Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,095 synthesized with `-nofsm`, 39,245 routed with tree and hold buffers | Top level route and sign-off | dc2ee5f |
@@ -79,7 +81,7 @@ protocol models.
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make bank-views` | the partition to GDS, with its LEF, Liberty (SS, TT, FF), netlist and SPEF |
 | `make top-final` | the top to GDS on the partition's views (and the partition first) |
-| `make signoff` | both levels to GDS, the sign-off command at both levels, and the project's checks (over seven hours on 15 cores, most of it the top's detailed route) |
+| `make signoff` | both levels to GDS, the sign-off command at both levels, and the project's checks (5 h 22 min on 15 cores in its last run, half of it the top's detailed route) |
 | `make scan-shift`, `four-state`, `flat-timing`, `utilization`, `channels`, `slvt`, `pin-tracks`, `latency-per-bank` | one project check each |
 | `make bumps` | writes the bump feed points of the top's grid into its sign-off configuration |
 
