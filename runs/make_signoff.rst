@@ -162,3 +162,62 @@ edges in every bank) pass. The worst setup path now runs from ``u_bank1``'s
 ``rsp_data[16]`` to the enable of clock gate ``_54767_`` in the result queue.
 The recorded figures are in ``runs/signoff.csv``. The layout pictures in the
 pictures folder are still those of run 11.
+
+Fourth run
+----------
+
+``make signoff`` (THREADS=6) was started in a fresh clone of commit 406f642,
+with an empty build folder and an empty HOME, at 20:42. Two trials ran beside it
+at a lower priority on four to eight threads (Clock gate and leaf trials). The
+run ended at 00:23, 3 h 40 min after it started:
+
+.. code-block:: text
+
+   2026-12-22 20:43 synthesis done, 27270 cells, SLVT 19.9%
+   2026-12-22 21:19 detailed route, no markers (1711 s)
+   2026-12-22 21:34 routed timing repaired,  setup 0.2 ps, hold 6.3 ps, setup TNS 0.0 ps, slew misses 0 (836 s)
+   2026-12-22 21:35 final database, extracted setup -3.5 ps, hold 3.2 ps (39 s)
+   2026-12-22 21:36 fast view written (17 s)
+   2026-12-22 21:47 cts: trunk of 2 buffers, 0 delay buffers, setup -150.5 ps, hold -80.7 ps at SS
+   2026-12-22 21:55 timing repaired after the tree, setup -76.7 ps, hold 7.0 ps
+   2026-12-22 22:26 global route, setup -41.3 ps, hold 4.2 ps
+   2026-12-22 23:39 detailed route, 0 markers
+   2026-12-22 23:40 final database, extracted setup -54.2 ps, hold 1.2 ps
+   signoff_bank       ok    SIGNOFF OPEN hiz_bank (not signed off): 23 passed; open: ir, slack, clocks; ...
+   signoff_top        ok    SIGNOFF OPEN hiz_cache (not signed off): 24 passed; open: slack, clocks, electrical, levels; ...
+   flat_timing        FAIL  FAIL flat timing
+   make signoff: some steps failed
+
+This is the first clean-checkout run of the current flow, with the moved
+partition leaves, the partition's repair on the routed database and the top's
+repairs at global route. The partition took 54 min to its views (28.5 min of
+detailed routing and 14 min of routed repair), the top 50 min from synthesis to
+global route and 1 h 13 min of detailed routing, and the top's sign-off 41 min.
+
+Both levels came out as in top run 13 (Repairs at global route and on the
+routed database). The final netlists and DEFs have the SHA-256 of that build
+(``67433824...`` and ``901a82e3...`` for the partition, ``5400e106...`` and
+``94557bc6...`` for the top). The tree stage's repair mirrored 16,183 cells
+where run 13 mirrored 16,185, but the legalization at global route gave the same
+``5_1_global_route.odb`` byte for byte, so this time the difference did not
+reach the layout. The sign-off figures written to ``runs/signoff.csv`` equal the
+recorded ones, and every project check gave run 13's figures:
+
+============================  ==============================================
+Check                         Result
+============================  ==============================================
+Partition sign-off            OPEN: setup -3.5 ps on 1 endpoint, clock slew
+                              68.1 ps at TT on 4 pins, VSS drop 0.537%
+Top sign-off                  OPEN: setup -33.0 ps on 14 endpoints, slew 84
+                              pins at SS, port-register skew 52.6 ps, clock
+                              slew 99.9 ps at TT, levels (the partition)
+Flat timing                   FAIL: setup -33 ps on 36 endpoints, hold -1 ps
+                              on 4; insertion 438.4 to 526.6 ps and skew
+                              88.2 ps pass
+Scan shift, four-state        PASS (20 chains; no unknown control output)
+Utilization, channels         PASS (54.3%; no plain channel over 12 um)
+SLVT, pin tracks, latency     PASS (11.7% and 16.0%; 2,288 of 2,288; 9 edges)
+============================  ==============================================
+
+The lock check had no copy to compare with in the clone and reported N/A, so
+each level shows one check fewer passed than in the working build.

@@ -12,7 +12,8 @@ tag SRAM and four data SRAMs.
 
 The RTL is frozen. Both levels are routed to GDS and have been through full
 sign-off runs in both modes. The latest build (top run 13, recorded in "Repairs at
-global route and on the routed database") signs the partition off OPEN with setup
+global route and on the routed database", and repeated by `make signoff` from a
+clean checkout) signs the partition off OPEN with setup
 -3.5 ps on one endpoint, clock slew at TT on four pins and a VSS drop of 0.537%
 open, and the top OPEN with setup -33.0 ps on 14 clock-gate enables, slew,
 port-register skew and clock slew at TT open. Hold now passes at both levels.
@@ -29,11 +30,13 @@ check passes. The design is not signed off: the misses are listed in
 * Open: the partition's setup (-3.5 ps on one endpoint), clock slew (4 pins) and
   VSS drop (0.537%). The top's setup, slew, clock slew and port-register skew, and
   flat setup and hold (see `signoff/pending`).
-* `make signoff` has run once from a clean checkout to the end (commit bb922e9,
-  5 h 22 min): SIGNOFF OPEN at both levels, flat timing failing, every other
-  project check passing. The flow has changed since, and top run 13 ran its
-  stages one by one. The top's tree-stage mirroring does not repeat, so a rebuild
-  does not give the recorded top byte for byte.
+* `make signoff` ran from a clean checkout of commit 406f642 to the end in
+  3 h 40 min ("Sign-off from a clean checkout", fourth run). It rebuilt both
+  levels with the same final netlists and DEFs as top run 13 and gave the same
+  figures: SIGNOFF OPEN at both levels, flat timing failing, every other project
+  check passing. The top's tree-stage mirroring does not repeat from run to run.
+  In this run the difference did not reach the layout, but a rebuild is not
+  guaranteed to give the recorded top byte for byte.
 
 ## Targets
 
@@ -46,7 +49,7 @@ check passes. The design is not signed off: the misses are listed in
 | Hold at SS and FF, partition | slack at least 0 | +25.9 ps SS, +3.5 ps FF (sign-off) | Repairs at global route and on the routed database | 6eafab9 |
 | Setup at SS, top | slack at least 0 | -33.0 ps on 14 endpoints, all clock-gate enables (sign-off of the routed top) | Repairs at global route and on the routed database (top run 13) | 56338b6 |
 | Hold at SS and FF, top | slack at least 0 | +10.9 ps SS, +1.6 ps FF (sign-off) | Repairs at global route and on the routed database (top run 13) | 56338b6 |
-| Flat timing, both levels | slack at least 0 | func: setup -33 ps SS with 36 violating endpoints, hold -1 ps FF on 4 (clean-checkout build of bb922e9: -105 ps on 978 and -10 ps on 126) | flat timing script, Repairs at global route and on the routed database (top run 13) | 56338b6 |
+| Flat timing, both levels | slack at least 0 | func: setup -33 ps SS with 36 violating endpoints, hold -1 ps FF on 4, the same in the clean-checkout run of 406f642 (that of bb922e9 read -105 ps on 978 and -10 ps on 126) | flat timing script, Repairs at global route and on the routed database (top run 13) | 56338b6 |
 | SLVT share | at most 35% | partition 11.7%, top 16.0% (both routed) | SLVT script, Repairs at global route and on the routed database | 56338b6 |
 | Partition starting utilization | 54% | 54.3% | utilization script | 2949eb2 |
 | Plain channels | at most 12 um | 12 gaps, none plain and wider than 12 um (routed top) | channel script, Repairs at global route and on the routed database | 56338b6 |
@@ -82,7 +85,7 @@ protocol models.
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make bank-views` | the partition to GDS, with its LEF, Liberty (SS, TT, FF), netlist and SPEF |
 | `make top-final` | the top to GDS on the partition's views (and the partition first) |
-| `make signoff` | both levels to GDS, the sign-off command at both levels, and the project's checks (5 h 22 min on 15 cores in its last run, half of it the top's detailed route) |
+| `make signoff` | both levels to GDS, the sign-off command at both levels, and the project's checks (3 h 40 min on 15 cores in its last run, a third of it the top's detailed route) |
 | `make scan-shift`, `four-state`, `flat-timing`, `utilization`, `channels`, `slvt`, `pin-tracks`, `latency-per-bank` | one project check each |
 | `make bumps` | writes the bump feed points of the top's grid into its sign-off configuration |
 
