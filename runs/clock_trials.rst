@@ -91,8 +91,10 @@ took a setup margin of 5 ps.
    clkbuf_leaf_6_core_clk_regs split: 10 of 21 loads over 85.9 um to clkbuf_split_3
    Leaf nets split: 5
 
-The routed repair then stopped in its setup repair, also with buffering turned
-off:
+The routed repair then stopped in its setup repair. It stopped the same way with
+buffering turned off, after a full global route ahead of the incremental one, and
+with the net set dont-touch, so the resizer builds that net's tree from its
+global route whatever it is allowed to change:
 
 .. code-block:: text
 
