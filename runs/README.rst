@@ -79,8 +79,9 @@ top run 13, routed and extracted        GDS             -54.2     -252      +1.2
                                                                                                                      routed database
 top sign-off, run 13 (full run)         sign-off        -33.0     -185      +1.6    0         0      6,023           Repairs at global route and on the
                                                                                                                      routed database
-top run 14 trial (gates at leaves)      global route    -67.8     -28,507   +5.0    0         n/a    n/a             Clock gate and leaf trials
-bank run 7 trial (split leaves)         GDS             -31.4     -406.5    +0.6    0         0      4,883           Clock gate and leaf trials
+top run 14 trial (gates at leaves)      global route    -67.8     -28,507   +5.0    0         n/a    n/a             Clock and routed repair trials
+bank run 7 trial (split leaves)         GDS             -31.4     -406.5    +0.6    0         0      4,883           Clock and routed repair trials
+bank run 6, routed repair, 5 ps margin  sign-off slack  -3.7      -6.3      +3.0    0         0      4,874           Clock and routed repair trials
 make signoff, clean clone (406f642)     sign-off        -33.0     -185      +1.6    0         0      6,023           Sign-off from a clean checkout
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 

@@ -1,9 +1,9 @@
-Clock gate and leaf trials
-==========================
+Clock and routed repair trials
+==============================
 
-Two trials ran beside the fourth clean-clone run of ``make signoff`` (Sign-off
-from a clean checkout), at a lower priority and on four to eight threads, so
-their stage times mean little. Neither is in the flow. Each started from a stage
+These trials ran beside or after the fourth clean-clone run of ``make
+signoff`` (Sign-off from a clean checkout), at a lower priority and on four to
+eight threads, so their stage times mean little. None is in the flow. Each started from a stage
 database of top run 13 or of its partition, with the committed scripts up to
 that stage.
 
@@ -121,3 +121,25 @@ stands at the centre of its 10 registers down the channel and clocks them at
 (``u_test_queue.occupied[1]`` to ``issue_key[17]``). The split buffers need to
 be balanced against the other leaves, and the routed repair needs a way past
 RSZ-0074, before the split goes into the flow.
+
+Setup margin in the partition's routed repair
+---------------------------------------------
+
+The partition of run 13 keeps one setup miss after its repair on the routed
+database (``flush_set[0]`` to ``u_command.row[1]``, -3.5 ps). The repair stage
+was run again on run 13's routed partition with a setup margin of 5 ps, then
+finished, and the sign-off command ran its ``slack`` check:
+
+.. code-block:: text
+
+   Routed, extracted: setup -3.1 ps, hold -2.7 ps, setup TNS -10.2 ps, slew misses 0
+   Repaired, extracted wires on unchanged nets: setup 5.3 ps, hold 6.3 ps, setup TNS 0.0 ps, slew misses 0
+   Cells touched: 15, nets routed again: 48
+   fail setup/func/SS: -0.003651 ns (at least 0), flush_set[0]$_SDFFE_PP0P_/QN to u_command.row[1]$_DFF_P_/D;
+     3 of 12463 endpoints miss
+
+The repair read +5.3 ps with global-route wires on the nets that it changed, and
+the extracted layout read -3.7 ps on three endpoints. Those nets come out about
+9 ps slower once detailed-routed, so a margin alone does not close the path. A
+second extraction and repair after the first route is the next step, and the
+margin is not in the flow.

@@ -168,7 +168,7 @@ Fourth run
 
 ``make signoff`` (THREADS=6) was started in a fresh clone of commit 406f642,
 with an empty build folder and an empty HOME, at 20:42. Two trials ran beside it
-at a lower priority on four to eight threads (Clock gate and leaf trials). The
+at a lower priority on four to eight threads (Clock and routed repair trials). The
 run ended at 00:23, 3 h 40 min after it started:
 
 .. code-block:: text
