@@ -563,7 +563,11 @@ synthesized ICGx1 in RVT took 90 ps to drive its gated branch. The SRAM clock pi
 are taken off the net while the tree is built and then hung on the nearest leaf
 of the register tree. A gated branch with few registers gets no leaf buffer of
 its own, and its last buffer can stand far from them, so every leaf buffer whose
-registers' centre lies more than 25 um away is moved to that centre. The tree
+registers' centre lies more than 25 um away is moved to that centre. A leaf
+buffer whose registers see more than 60 ps of clock slew in the tree's own
+estimate at SS is then upsized from BUFx8 to BUFx12f, because such leaves, with
+about 22 registers spread along a pin channel, read up to 68 ps at TT once
+routed against the 60 ps limit. The tree
 builder balances the gated branches against the free-running ones only coarsely,
 so a balancing step then delays each early leaf by a BUFx8 at its registers'
 centre until they arrive within 15 ps below the 95th percentile of all register
@@ -605,6 +609,12 @@ grid delivers. The split is 2.5% at the top and 0.5% in the partition. The
 partition's current travels a short way from its M6 supply pins through a dense
 M1 to M6 grid, so its drop is small, while the top brings the current of both
 levels in through the thin M9 from the bumps.
+
+The partition's grid has rails on M1 and M2 along every row, M5 straps every
+2.7 um and M6 straps every 5.4 um, with its supply pins on M6. The M5 straps
+are dropped onto the SRAMs' M4 supply pins. With the M5 straps every 5.4 um, the
+rows at the end of a pin channel were fed by a single M2 to M5 via stack about
+4 um away, and the channel's clock buffers there dropped VSS by 0.54%.
 
 The top carries power on M7 straps over the partitions and on an M8 and M9 mesh.
 M8 and M9 carry no signals, so their straps are 2 um wide, the widest that the
@@ -661,7 +671,13 @@ routing, a timing repair on the routed database (partition only), and finishing,
 each from the previous stage's database. The chains are stitched by location.
 The repair on the routed database reads the extracted wires, resizes and buffers
 for slew, setup and hold, legalizes only the cells that it touched, and routes
-their nets again. At the top the same repair stopped the router on a pin left
+their nets again. It runs twice, each pass on wires extracted in a session of
+its own, because the nets that the first pass changes come out a few
+picoseconds slower once detail-routed than it had estimated. At the top's
+global route, slew and capacitance are repaired once more after the setup and
+hold repairs, with a 20% margin, because those repairs leave pins over the
+limit and the detailed route reads the slew of long nets a fifth or more above
+the global route's estimate. At the top the same repair stopped the router on a pin left
 without an access point (DRT-1231), so the top is finished from its detailed
 route.
 

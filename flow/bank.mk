@@ -94,13 +94,16 @@ $(BANK_BUILD)/5_1_global_route.odb: $(BANK_BUILD)/4_2_cts_repair.odb $(BANK_STAM
 $(BANK_BUILD)/5_2_route.odb: $(BANK_BUILD)/5_1_global_route.odb $(BANK_STAMPS)/detail_route.sha
 	$(call bank_stage,bank_detail_route)
 
-# Timing repair on the routed database, after extraction in a session of its own
+# Timing repair on the routed database in two passes, each after extraction in a session of its own
 $(BANK_BUILD)/5_3_routed_repair.odb: $(BANK_BUILD)/5_2_route.odb $(BANK_STAMPS)/routed_repair.sha
 	mkdir -p $(BANK_BUILD)/logs
-	REPAIR_STEP=extract $(BANK_OPENROAD) $(BANK_SCRIPTS)/bank_routed_repair.tcl 2>&1 | \
-	  tee $(BANK_BUILD)/logs/bank_routed_extract.log; test $${PIPESTATUS[0]} -eq 0
-	REPAIR_STEP=repair $(BANK_OPENROAD) $(BANK_SCRIPTS)/bank_routed_repair.tcl 2>&1 | \
-	  tee $(BANK_BUILD)/logs/bank_routed_repair.log; test $${PIPESTATUS[0]} -eq 0
+	for pass in 1 2; do \
+	  for step in extract repair; do \
+	    REPAIR_PASS=$$pass REPAIR_STEP=$$step $(BANK_OPENROAD) $(BANK_SCRIPTS)/bank_routed_repair.tcl 2>&1 | \
+	      tee $(BANK_BUILD)/logs/bank_routed_$${step}_$$pass.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  done; \
+	done
+	cp $(BANK_BUILD)/5_3_routed_repair_2.odb $@
 
 # Fill, final database, netlist, parasitics and GDS
 bank-final: $(BANK_BUILD)/final.gds

@@ -11,10 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid with rails on M1 and M2, straps on M5 and M6, and supply pins on M6
 # The top joins the M6 straps from M7, so they keep the kit's 0.288 um width for a two-cut via row.
+# The M5 straps stand 2.7 um apart. At 5.4 um the rows at the end of a pin channel hung on one M2 to M5 via
+# stack, 4 um away, which fed the channel's clock buffers alone and dropped VSS by 0.54%.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

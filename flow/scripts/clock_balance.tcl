@@ -5,10 +5,10 @@
 # on every leaf net and delays the early leaves by one buffer each, until every leaf is within the window below
 # the target. The target is a high percentile of the register arrivals before the first round, and stays fixed,
 # because a delayed leaf also moves the percentile. Needs: balance_clock, balance_window_ps,
-# balance_percentile, balance_rounds, balance_cell, balance_at_loads and balance_move_um (0 to move no
-# leaf buffer).
+# balance_percentile, balance_rounds, balance_cell, balance_at_loads, balance_move_um (0 to move no
+# leaf buffer), balance_leaf_slew_ps and balance_leaf_cell (0 and "" to resize no leaf buffer).
 foreach variable {balance_clock balance_window_ps balance_percentile balance_rounds balance_cell balance_at_loads
-  balance_move_um} {
+  balance_move_um balance_leaf_slew_ps balance_leaf_cell} {
   if {![info exists $variable]} { error "clock_balance.tcl needs $variable" }
 }
 
@@ -71,6 +71,27 @@ if {$balance_move_um > 0} {
   detailed_placement
 }
 puts "Leaf buffers moved to their loads: $moved"
+
+# Upsize each leaf buffer whose registers see a slow clock edge
+set resized 0
+if {$balance_leaf_slew_ps > 0} {
+  set leaf_master [[ord::get_db] findMaster $balance_leaf_cell]
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set pin [get_pins [$inst getName]/Y]
+    set slew 0
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+      set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
+    if {$slew > $balance_leaf_slew_ps && [[$inst getMaster] getWidth] < [$leaf_master getWidth]} {
+      $inst swapMaster $leaf_master
+      incr resized
+    }
+  }
+  detailed_placement
+}
+puts "Leaf buffers upsized to $balance_leaf_cell: $resized"
 
 set balance_added 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {

@@ -1,11 +1,11 @@
 # Timing repair on a routed database
 
-# The level's stage script opens the routed database at both corners and sets: repair_build (which holds
-# 5_2_route.spef), repair_reports, repair_signal_layers, repair_clock_layers, repair_layer_adjustments (the global
-# router's, as layer and value pairs), repair_hold_margin_ps,
+# The level's stage script opens the routed database at both corners and sets: repair_spef (its extracted
+# wires), repair_reports, repair_label (the reports' suffix), repair_signal_layers, repair_clock_layers,
+# repair_layer_adjustments (the global router's, as layer and value pairs), repair_hold_margin_ps,
 # repair_passes and repair_free_ports (inputs whose case analysis repair_design lifts). The repair resizes and
 # buffers with the extracted wires, legalizes only the cells that it touched, and routes their nets again.
-foreach variable {repair_build repair_reports repair_signal_layers repair_clock_layers repair_layer_adjustments
+foreach variable {repair_spef repair_reports repair_label repair_signal_layers repair_clock_layers repair_layer_adjustments
   repair_hold_margin_ps
   repair_passes repair_free_ports} {
   if {![info exists $variable]} { error "routed_repair.tcl needs $variable" }
@@ -13,8 +13,8 @@ foreach variable {repair_build repair_reports repair_signal_layers repair_clock_
 set block [ord::get_db_block]
 
 # Read the routed wires, extracted in a session of their own because extraction drops the router's patches
-read_spef -corner slow $repair_build/5_2_route.spef
-read_spef -corner fast $repair_build/5_2_route.spef
+read_spef -corner slow $repair_spef
+read_spef -corner fast $repair_spef
 
 # Report the routed timing before repair
 proc repair_figures {label} {
@@ -25,13 +25,25 @@ proc repair_figures {label} {
   puts $figures
   return $figures
 }
-set timing [open $repair_reports/routed_repair.txt w]
+set timing [open $repair_reports/routed_repair_$repair_label.txt w]
 puts $timing [repair_figures "Routed, extracted"]
 
-# Note every cell's master and place, so that the cells that the repair touches can be found
+# Note every cell's footprint, place and nets, so that the cells that the repair touches can be found
+# A threshold-voltage swap keeps the footprint and the pins of the cell, since the kit's flavours differ only in
+# their implant layers, so its wires stay. Routing them again made the repaired paths up to 17 ps slower.
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [regsub {_(L|R|SL)$} [[$inst getMaster] getName] ""] {*}[$inst getLocation] $nets]
+}
 set placed {}
+set masters {}
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set placed [$inst getName] [cell_state $inst]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # Repair slew, setup and hold, routing the changed nets globally as they change
@@ -52,13 +64,15 @@ repair_timing -hold -hold_margin $repair_hold_margin_ps -max_buffer_percent 5
 set repair_result [repair_figures "Repaired, extracted wires on unchanged nets"]
 puts $timing $repair_result
 
-# Legalize the new and resized cells while every other cell stays where it is
+# Legalize the new, moved, resized and reconnected cells while every other cell stays where it is
 set touched {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $placed $name] || [dict get $placed $name] ne
-      [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {![dict exists $placed $name] || [dict get $placed $name] ne [cell_state $inst]} {
     lappend touched $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr swapped
   }
 }
 set touched_names {}
@@ -92,13 +106,15 @@ foreach inst $touched {
     }
   }
 }
-puts [format "Cells touched: %d, nets routed again: %d" [llength $touched] [dict size $rerouted]]
-puts $timing [format "cells touched %d, nets routed again %d" [llength $touched] [dict size $rerouted]]
+set summary [format "cells touched %d, threshold swaps in place %d, nets routed again %d" [llength $touched] $swapped \
+  [dict size $rerouted]]
+puts "Repair: $summary"
+puts $timing $summary
 global_route -end_incremental
 
 # Route the changed nets
-detailed_route -output_drc $repair_reports/routed_repair_drc.rpt -droute_end_iter 64 -verbose 1
-set report [open $repair_reports/routed_repair_drc.rpt]
+detailed_route -output_drc $repair_reports/routed_repair_drc_$repair_label.rpt -droute_end_iter 64 -verbose 1
+set report [open $repair_reports/routed_repair_drc_$repair_label.rpt]
 set repair_markers [regexp -all -line {^\s*violation type:} [read $report]]
 close $report
 check_antennas

@@ -376,6 +376,8 @@ set balance_rounds 6
 set balance_cell BUFx4_ASAP7_75t_L
 set balance_at_loads 0
 set balance_move_um 0
+set balance_leaf_slew_ps 0
+set balance_leaf_cell ""
 source flow/scripts/clock_balance.tcl
 global_connect
 

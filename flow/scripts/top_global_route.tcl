@@ -44,6 +44,17 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
+global_route -end_incremental
+
+# Repair slew and capacitance again, with a margin
+# The setup and hold repairs leave about 70 pins over the slew limit, and the detailed route reads the slew of
+# the worst of them a fifth above the global route's estimate.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_overflow_repaired.rpt
 
 # Check antennas by the technology's rules
