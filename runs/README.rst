@@ -83,6 +83,12 @@ top run 14 trial (gates at leaves)      global route    -67.8     -28,507   +5.0
 bank run 7 trial (split leaves)         GDS             -31.4     -406.5    +0.6    0         0      4,883           Clock and routed repair trials
 bank run 6, routed repair, 5 ps margin  sign-off slack  -3.7      -6.3      +3.0    0         0      4,874           Clock and routed repair trials
 make signoff, clean clone (406f642)     sign-off        -33.0     -185      +1.6    0         0      6,023           Sign-off from a clean checkout
+bank run 8 (M5 2.7 um, two repairs)     GDS, views      +0.7      0         +7.1    0         0      4,884           Partition grid, clock leaves and repair
+                                                                                                                     passes
+top run 13, slew repair at GR (trial)   global route    -41.2     -258      +4.2    0         n/a    n/a             Partition grid, clock leaves and repair
+                                                                                                                     passes
+top run 13 trial (buffers at loads)     global route    -217.0    n/a       +5.0    0         n/a    n/a             Partition grid, clock leaves and repair
+                                                                                                                     passes
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The layout pictures of the latest runs are in the pictures folder beside this
