@@ -842,16 +842,20 @@ top trunk                                263 ps from the pin to the root's outpu
 insertion delay, both levels             438.4 to 526.6 ps at SS, 88.2 ps of skew (flat
                                          timing, repairs at global route and on
                                          the routed database, top run 13)
-partition power                          41.1 mW on the workload (estimate), 0.537%
-                                         static drop on VSS (repairs at global
-                                         route and on the routed database)
-setup after extraction, partition        -3.5 ps at SS on one endpoint (repairs at
-                                         global route and on the routed database)
+partition power                          41.1 mW on the workload (estimate), 0.291%
+                                         static drop on VDD and 0.222% on VSS
+                                         (partition grid, clock leaves and repair
+                                         passes, bank run 8)
+setup after extraction, partition        +0.7 ps at SS, hold +0.6 ps at FF
+                                         (partition grid, clock leaves and repair
+                                         passes, bank run 8)
 =======================================  ==============================================
 
 These are still estimates or open: the partition port budget, which flat timing
 has not yet confirmed, the tag SRAM power (kept as the project's figure) and the
-bump positions (until the GPU's bump map). Flat timing, sign-off and the IR check
-ran on the routed top of run 13 ("Repairs at global route and on the routed
-database"), which misses setup on 14 clock-gate enables, slew, clock slew and
-port-register skew.
+bump positions (until the GPU's bump map). The insertion delay and skew above are
+those of top run 13 ("Repairs at global route and on the routed database"). The
+top of the fifth clean-checkout run of ``make signoff`` (top run 15, on bank run 8)
+read 470.2 to 610.1 ps and 139.9 ps of skew in flat timing, over both limits,
+because its tree's alignment overshot ("Sign-off from a clean checkout", fifth
+run).

@@ -89,6 +89,7 @@ top run 13, slew repair at GR (trial)   global route    -41.2     -258      +4.2
                                                                                                                      passes
 top run 13 trial (buffers at loads)     global route    -217.0    n/a       +5.0    0         n/a    n/a             Partition grid, clock leaves and repair
                                                                                                                      passes
+make signoff, clean clone (e283b75)     sign-off        -347.2    -1,622    +2.6    0         0      6,191           Sign-off from a clean checkout
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The layout pictures of the latest runs are in the pictures folder beside this

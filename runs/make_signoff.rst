@@ -221,3 +221,122 @@ SLVT, pin tracks, latency     PASS (11.7% and 16.0%; 2,288 of 2,288; 9 edges)
 
 The lock check had no copy to compare with in the clone and reported N/A, so
 each level shows one check fewer passed than in the working build.
+
+Fifth run
+---------
+
+``make signoff`` (THREADS=6) was started in a fresh clone of commit e283b75,
+with an empty build folder and an empty HOME, at 02:48. It carries the
+partition's halved M5 strap pitch, the upsized clock leaves and the two repair
+passes on the routed partition, and the second slew repair at the top's global
+route (Partition grid, clock leaves and repair passes). Trials and a second
+sign-off of the partition ran beside it at a lower priority.
+
+.. code-block:: text
+
+   2026-12-23 02:49 synthesis done, 27270 cells, SLVT 19.9%
+   2026-12-23 03:24 detailed route, no markers (1641 s)
+   2026-12-23 03:57 routed timing repaired in pass 2,  setup 0.8 ps, hold 7.5 ps, ...
+   2026-12-23 03:58 final database, extracted setup 0.7 ps, hold 7.1 ps (52 s)
+   2026-12-23 04:10 cts: trunk of 2 buffers, 0 delay buffers, setup -188.4 ps, hold -117.6 ps at SS
+   2026-12-23 04:17 timing repaired after the tree, setup -51.0 ps, hold 4.5 ps
+   2026-12-23 04:34 global route, setup -286.3 ps, hold 4.6 ps
+   2026-12-23 06:16 detailed route, 0 markers
+   2026-12-23 06:18 final database, extracted setup -329.1 ps, hold -5.5 ps
+   signoff_bank       FAIL  SIGNOFF FAIL hiz_bank (not signed off): 23 passed; failed: ir, slack, clocks; ...
+   flat_timing        FAIL  FAIL flat timing
+   signoff_top        FAIL  SIGNOFF FAIL hiz_cache (not signed off): 24 passed; failed: levels; open: slack, clocks, electrical; ...
+   make signoff: some steps failed
+
+The run ended at 07:03, 4 h 15 min after it started. The partition took 71 min
+to its views (27 min of detailed routing and 33 min in the two repair passes),
+the top 35 min from synthesis to global route and 1 h 42 min of detailed
+routing, and the top's sign-off 43 min.
+
+Partition
+~~~~~~~~~
+
+The partition (bank run 8) took 71 min to its views. Its sign-off failed only
+on the three pending rows that this run made stale:
+
+.. code-block:: text
+
+   fail pending/setup/func/SS: nothing fails under the pending row hiz_bank:slack:setup/func/SS: remove the row
+   fail pending/slew/*: nothing fails under the pending row hiz_bank:clocks:slew/*: remove the row
+   fail pending/drop/VSS: nothing fails under the pending row hiz_bank:ir:drop/VSS: remove the row
+
+The rows were removed in commit 428d6d0. A full sign-off of the same partition
+(the same SHA-256 of ``final.v`` and ``final.def``, built beside this run on ten
+threads) with that commit's pending rows gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS hiz_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   pass setup/func/SS: 0.000714 ns (at least 0), u_test_queue.occupied[3]$_SDFF_PN0_/QN to g_way[0].u_data_sram.address[2]$_DFF_P_/D
+   pass hold/func/FF: 0.000629 ns (at least 0), req_data[56] to req_data_in[56]$_DFF_P_/D
+   pass drop/VDD: 0.291 % (at most 0.5), 2.04 mV at place2521 (70.632, 76.41)
+   pass drop/VSS: 0.22229 % (at most 0.5), 1.56 mV at clock_balance_1_1393544 (19.332, 85.32)
+   pass slew/func/TT: 59.201 ps (at most 60), u_line_state.dirty_bits[138]$_SDFFE_PP0P_/CLK; 0 of 5895 pins over
+
+That sign-off ran outside the repository's folder, so its lock check had
+nothing to compare and reported N/A. It was not run by ``make signoff`` from a
+clean checkout of commit 428d6d0, which is still to be done.
+
+Top
+~~~
+
+The top came out far worse than top run 13 (top run 15). The partition's
+insertion delay in its slow view rose from 303.9 to 313.8 ps, and the top's
+alignment step then overshot in its fifth round, taking the latest register
+from 621.1 to 642.5 ps:
+
+.. code-block:: text
+
+   Align round 4: registers 497.6 to 621.1 ps, target 542.0 ps, 42 buffers
+   Align round 5: registers 521.9 to 642.5 ps, target 542.0 ps, 6 buffers
+   Balanced with 40 buffers: registers 527.4 to 642.5 ps
+   After the tree: setup -188.4 ps, hold -117.6 ps, 0 delay buffers, top 551.6 ps against partitions 574.8 ps
+
+The wider spread cost hold. The tree stage's repair added 3,582 hold buffers
+(run 13: 2,536), and the hold repair at global route 1,081 on 673 endpoints (run
+13: 338 on 536). Legalizing them moved cells up to 30.6 um (run 13: 9.4 um), and
+chains of up to eleven BUFx2 on the AXI read-data inputs were pulled apart, so
+that global route read -286.3 ps where its first estimate read -51.8 ps:
+
+.. code-block:: text
+
+   320.0  909.1 ^ input external delay
+    11.9  920.9 ^ axi_rdata[31] (in)
+    67.9  988.8 ^ hold13533/Y (BUFx2_ASAP7_75t_R)
+   ...
+    42.4 1710.7 ^ hold11556/Y (BUFx2_ASAP7_75t_R)
+         -286.3   slack (VIOLATED)
+
+The slew repair at global route left no pin over the limit in its own estimate.
+A setup repair on this global route, tried beside the run, stopped on congestion
+(GRT-0116) and was not pursued.
+
+============================  ==============================================
+Check                         Result
+============================  ==============================================
+Partition sign-off            FAIL on the three stale pending rows only;
+                              PASS once they were removed (same partition)
+Top sign-off                  FAIL: setup -347.2 ps on 42 endpoints at SS,
+                              slew 7 pins at SS (worst 0.344 ns),
+                              port-register skew 68.3 ps, clock slew 150.9 ps
+                              at TT on 7 pins, levels (the partition's
+                              report). Hold +18.6 ps SS, +2.6 ps FF; IR drop
+                              2.45% VDD, 2.44% VSS; DRC and LVS pass
+Flat timing                   FAIL: setup -356 ps on 129 endpoints, hold -6 ps
+                              on 20; insertion 470.2 to 610.1 ps and skew
+                              139.9 ps fail
+Scan shift, four-state        PASS (24 chains; no unknown control output)
+Utilization, channels         PASS (54.3%; no plain channel over 12 um)
+SLVT, pin tracks, latency     PASS (11.8% and 14.6%; 2,288 of 2,288; 9 edges)
+============================  ==============================================
+
+The lock check had no copy to compare with in the clone and reported N/A.
+``--record`` wrote the figures of this run to ``runs/signoff.csv``. The top of
+run 13 is no longer what the flow builds, because its partition is not bank run
+8. Its figures stay in the earlier runs above as the best top so far.
+

@@ -5,34 +5,34 @@ hiz_bank,bench_test_latency_cycles,9
 hiz_bank,bench_test_latency_spread,0
 hiz_bank,bench_test_miss_rate,0.0121
 hiz_bank,bench_updates_per_cycle,0.5001
-hiz_bank,cell_area_um2,4873.53
+hiz_bank,cell_area_um2,4883.85
 hiz_bank,core_area_um2,15956.4
 hiz_bank,die_area_um2,16513.4
 hiz_bank,excepted_endpoints,0
 hiz_bank,exceptions,4
-hiz_bank,hold_slack_ns,0.003538
+hiz_bank,hold_slack_ns,0.000629
 hiz_bank,period_ns,0.909
-hiz_bank,power_mw,41.1035
-hiz_bank,setup_slack_ns,-0.003453
+hiz_bank,power_mw,41.0729
+hiz_bank,setup_slack_ns,0.000714
 hiz_bank,synth_cells,27270
 hiz_bank,timed_endpoints,25324
-hiz_bank,wire_length_um,265788
+hiz_bank,wire_length_um,266776
 hiz_cache,bench_cycles,8409
 hiz_cache,bench_quad_tests_per_cycle,2
 hiz_cache,bench_test_latency_cycles,9
 hiz_cache,bench_test_latency_spread,0
 hiz_cache,bench_test_miss_rate,0.0121
 hiz_cache,bench_updates_per_cycle,0.5001
-hiz_cache,cell_area_um2,6022.52
+hiz_cache,cell_area_um2,6190.96
 hiz_cache,core_area_um2,89962.3
 hiz_cache,die_area_um2,92134.6
 hiz_cache,excepted_endpoints,290
 hiz_cache,exceptions,15
-hiz_cache,hold_slack_ns,0.001588
+hiz_cache,hold_slack_ns,0.002635
 hiz_cache,max_delays_ns,0.909
 hiz_cache,period_ns,0.909
-hiz_cache,power_mw,202.767
-hiz_cache,setup_slack_ns,-0.032983
+hiz_cache,power_mw,202.955
+hiz_cache,setup_slack_ns,-0.347201
 hiz_cache,synth_cells,32095
-hiz_cache,timed_endpoints,33306
-hiz_cache,wire_length_um,567821
+hiz_cache,timed_endpoints,33302
+hiz_cache,wire_length_um,587022

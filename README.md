@@ -11,32 +11,34 @@ tag SRAM and four data SRAMs.
 ![Top level, routed](runs/pictures/hiz_cache_routed.png)
 
 The RTL is frozen. Both levels are routed to GDS and have been through full
-sign-off runs in both modes. The latest build (top run 13, recorded in "Repairs at
-global route and on the routed database", and repeated by `make signoff` from a
-clean checkout) signs the partition off OPEN with setup
--3.5 ps on one endpoint, clock slew at TT on four pins and a VSS drop of 0.537%
-open, and the top OPEN with setup -33.0 ps on 14 clock-gate enables, slew,
-port-register skew and clock slew at TT open. Hold now passes at both levels.
-Equivalence, crossings, DRC, LVS, routing, IR drop and power pass at the top.
-Flat timing reads -33 ps of setup and -1 ps of hold, and every other project
-check passes. The design is not signed off: the misses are listed in
-`signoff/pending` with their figures, and closing them is the next work.
+sign-off runs in both modes. The latest build is the fifth clean-checkout run of
+`make signoff` (commit e283b75, "Sign-off from a clean checkout", fifth run). Its
+partition (bank run 8, "Partition grid, clock leaves and repair passes") passes
+every check, with setup +0.7 ps, hold +0.6 ps, a VSS drop of 0.222% and clock
+slew of 59.2 ps at TT. In that run its sign-off failed only on the three pending
+rows that it made stale, and a second full sign-off of the same partition with
+the rows removed gave SIGNOFF PASS. The top of that run (top run 15) came out far
+worse than top run 13: its tree's alignment overshot, the hold repairs that
+followed pulled buffer chains apart, and its sign-off gave FAIL, with setup
+-347.2 ps on 42 endpoints, 7 slew pins, port-register skew and clock slew at TT
+open and the levels check failing on the partition's report of that run. Hold
+passes at both levels. Flat
+timing reads -356 ps of setup and -6 ps of hold, with insertion up to 610.1 ps
+and 139.9 ps of skew. Every other project check passes. The design is not
+signed off: the misses are listed in `signoff/pending` with their figures, and
+closing them is the next work.
 
 * Closed: the specification and its review, the protocol models, the frozen RTL of
   both levels, the testbench with its mutant and coverage checks, the constraints of
-  both modes, the partition routed to GDS with DRC, LVS, power, equivalence and the
-  RTL proof passing, and the top's DRC, LVS, IR drop, equivalence, RTL check, hold,
-  clock insertion and skew across both levels.
-* Open: the partition's setup (-3.5 ps on one endpoint), clock slew (4 pins) and
-  VSS drop (0.537%). The top's setup, slew, clock slew and port-register skew, and
-  flat setup and hold (see `signoff/pending`).
-* `make signoff` ran from a clean checkout of commit 406f642 to the end in
-  3 h 40 min ("Sign-off from a clean checkout", fourth run). It rebuilt both
-  levels with the same final netlists and DEFs as top run 13 and gave the same
-  figures: SIGNOFF OPEN at both levels, flat timing failing, every other project
-  check passing. The top's tree-stage mirroring does not repeat from run to run.
-  In this run the difference did not reach the layout, but a rebuild is not
-  guaranteed to give the recorded top byte for byte.
+  both modes, the partition's full sign-off, and the top's DRC, LVS, IR drop,
+  equivalence and RTL check.
+* Open: the top's setup, slew, clock slew and port-register skew, and flat setup,
+  hold, insertion delay and skew (see `signoff/pending`). Top run 13, built on the
+  partition before bank run 8, read setup -33.0 ps, 84 slew pins and passed flat
+  insertion and skew, but the current flow no longer builds it.
+* `make signoff` ran from a clean checkout of commit e283b75 to the end in
+  4 h 15 min ("Sign-off from a clean checkout", fifth run). It has not yet
+  run on a commit with the partition's stale rows removed.
 
 ## Targets
 
@@ -45,25 +47,25 @@ check passes. The design is not signed off: the misses are listed in
 | Quad tests a cycle | at least 2.0 | 2.0000 | bench run `workload` | 1a302fc |
 | Updates a cycle | at least 0.5 | 0.5001 | bench run `workload` | 1a302fc |
 | Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles in every bank, spread 0 | latency per bank script | 1a302fc |
-| Setup at SS, partition | slack at least 0 | -3.5 ps on 1 endpoint (extracted, sign-off) | Repairs at global route and on the routed database | 6eafab9 |
-| Hold at SS and FF, partition | slack at least 0 | +25.9 ps SS, +3.5 ps FF (sign-off) | Repairs at global route and on the routed database | 6eafab9 |
-| Setup at SS, top | slack at least 0 | -33.0 ps on 14 endpoints, all clock-gate enables (sign-off of the routed top) | Repairs at global route and on the routed database (top run 13) | 56338b6 |
-| Hold at SS and FF, top | slack at least 0 | +10.9 ps SS, +1.6 ps FF (sign-off) | Repairs at global route and on the routed database (top run 13) | 56338b6 |
-| Flat timing, both levels | slack at least 0 | func: setup -33 ps SS with 36 violating endpoints, hold -1 ps FF on 4, the same in the clean-checkout run of 406f642 (that of bb922e9 read -105 ps on 978 and -10 ps on 126) | flat timing script, Repairs at global route and on the routed database (top run 13) | 56338b6 |
-| SLVT share | at most 35% | partition 11.7%, top 16.0% (both routed) | SLVT script, Repairs at global route and on the routed database | 56338b6 |
+| Setup at SS, partition | slack at least 0 | +0.7 ps (extracted, sign-off) | Partition grid, clock leaves and repair passes (bank run 8) | e283b75 |
+| Hold at SS and FF, partition | slack at least 0 | +19.5 ps SS, +0.6 ps FF (sign-off) | Partition grid, clock leaves and repair passes (bank run 8) | e283b75 |
+| Setup at SS, top | slack at least 0 | -347.2 ps on 42 endpoints, worst an AXI read-data input through a hold-buffer chain (sign-off); top run 13 read -33.0 ps on 14 | Sign-off from a clean checkout, fifth run (top run 15) | e283b75 |
+| Hold at SS and FF, top | slack at least 0 | +18.6 ps SS, +2.6 ps FF (sign-off) | Sign-off from a clean checkout, fifth run (top run 15) | e283b75 |
+| Flat timing, both levels | slack at least 0 | func: setup -356 ps SS with 129 violating endpoints, hold -6 ps FF on 20 (top run 13 read -33 ps on 36 and -1 ps on 4) | flat timing script, Sign-off from a clean checkout, fifth run (top run 15) | e283b75 |
+| SLVT share | at most 35% | partition 11.8%, top 14.6% (both routed) | SLVT script, Sign-off from a clean checkout, fifth run (top run 15) | e283b75 |
 | Partition starting utilization | 54% | 54.3% | utilization script | 2949eb2 |
-| Plain channels | at most 12 um | 12 gaps, none plain and wider than 12 um (routed top) | channel script, Repairs at global route and on the routed database | 56338b6 |
-| Partition pins on top tracks | every pin | 2,288 of 2,288 (routed top) | pin track script, Repairs at global route and on the routed database | 56338b6 |
-| Clock insertion delay | at most 595 ps | 438.4 to 526.6 ps at SS across both levels (routed, extracted) | flat timing script, Repairs at global route and on the routed database | 56338b6 |
-| Skew across the hierarchy | at most 100 ps | 88.2 ps across both levels at SS; port-register skew at the top 52.6 ps SS against 45.45 ps (sign-off) | flat timing script and sign-off, Repairs at global route and on the routed database | 56338b6 |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.413% VDD, 0.537% VSS (fails); top 2.45% VDD, 2.44% VSS | Repairs at global route and on the routed database (top run 13) | 6eafab9, 56338b6 |
-| Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 24,778 logic cells at sign-off (buffers and ties aside), 32,253 routed with them | Repairs at global route and on the routed database | 6eafab9 |
-| Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,095 synthesized with `-nofsm`, 39,395 routed with tree and hold buffers | Repairs at global route and on the routed database (top run 13) | 56338b6 |
+| Plain channels | at most 12 um | 12 gaps, none plain and wider than 12 um (routed top) | channel script, Sign-off from a clean checkout, fifth run (top run 15) | e283b75 |
+| Partition pins on top tracks | every pin | 2,288 of 2,288 (routed top) | pin track script, Sign-off from a clean checkout, fifth run (top run 15) | e283b75 |
+| Clock insertion delay | at most 595 ps | 470.2 to 610.1 ps at SS across both levels (routed, extracted; fails); top run 13 read 438.4 to 526.6 ps | flat timing script, Sign-off from a clean checkout, fifth run (top run 15) | e283b75 |
+| Skew across the hierarchy | at most 100 ps | 139.9 ps across both levels at SS (fails; top run 13 read 88.2 ps); port-register skew at the top 68.3 ps SS against 45.45 ps (sign-off) | flat timing script and sign-off, Sign-off from a clean checkout, fifth run (top run 15) | e283b75 |
+| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.291% VDD, 0.222% VSS; top 2.45% VDD, 2.44% VSS | Partition grid, clock leaves and repair passes (bank run 8); Sign-off from a clean checkout, fifth run (top run 15) | e283b75 |
+| Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 24,778 logic cells at sign-off (buffers and ties aside), 32,416 routed with them | Partition grid, clock leaves and repair passes (bank run 8) | e283b75 |
+| Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,095 synthesized with `-nofsm`, 41,424 routed with tree and hold buffers | Sign-off from a clean checkout, fifth run (top run 15) | e283b75 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top draw 30 of 30, 18 of 20; partition draw 29 of 30, 20 of 20 | Mutant check of the testbench | 49d05fd |
 | Coverage | 90% of lines and branches | top 99.9% and 99.8%, partition 100% and 100% | `make mutants`, `make coverage-bank` | 37a834f |
-| Scan shift | every chain | 4 of 4 partition chains and 20 of 20 top chains on the final netlists | scan shift script, Repairs at global route and on the routed database | 56338b6 |
-| No control output unknown after reset | every control output | passes | four-state script, Repairs at global route and on the routed database | 56338b6 |
-| DRC and LVS | clean | partition clean on the sign-off's 36 sampled windows (0 markers beyond the stock ones); top routed without a router marker, DRC passes on the sign-off's 189 sampled windows and LVS passes | Repairs at global route and on the routed database (top run 13) | 6eafab9, 56338b6 |
+| Scan shift | every chain | 4 of 4 partition chains and 20 of 20 top chains on the final netlists | scan shift script, Sign-off from a clean checkout, fifth run (top run 15) | e283b75 |
+| No control output unknown after reset | every control output | passes | four-state script, Sign-off from a clean checkout, fifth run (top run 15) | e283b75 |
+| DRC and LVS | clean | both levels routed without a router marker; the sign-off's DRC deck (258 rules) and LVS pass at both levels | Partition grid, clock leaves and repair passes (bank run 8); Sign-off from a clean checkout, fifth run (top run 15) | e283b75 |
 
 Each run is recorded under `runs/` with its title as given here, and the table of
 runs is there too. The SRAMs and register files have only a typical timing view, so
