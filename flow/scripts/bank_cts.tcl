@@ -99,6 +99,7 @@ set balance_at_loads 1
 set balance_move_um 25
 set balance_leaf_slew_ps 60
 set balance_leaf_cell BUFx12f_ASAP7_75t_L
+set balance_split_leaves 0
 source $project_root/flow/scripts/clock_balance.tcl
 global_connect
 

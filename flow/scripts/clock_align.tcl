@@ -13,7 +13,7 @@ foreach variable {align_clock align_branch align_percentile align_window_ps alig
   if {![info exists $variable]} { error "clock_align.tcl needs $variable" }
 }
 
-# Return the mean clock arrival in ps of the registers on each leaf net, and all the arrivals
+# Return the mean and the latest clock arrival in ps of the registers on each leaf net, and all the arrivals
 proc align_leaf_arrivals {clock} {
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
   set leaves {}
@@ -24,10 +24,12 @@ proc align_leaf_arrivals {clock} {
     dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $time
   }
   set means {}
+  set maxima {}
   dict for {net times} $leaves {
     dict set means $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set maxima $net [tcl::mathfunc::max {*}$times]
   }
-  return [list $means [lsort -real $all]]
+  return [list $means $maxima [lsort -real $all]]
 }
 
 # Return the instance that drives a net, or an empty string
@@ -45,12 +47,14 @@ proc align_clock_input {inst} {
 }
 
 # Return the instances from a leaf net's driver up to its clock gate, or up to the buffer below the branch buffer
-proc align_ancestors {net branch} {
+# With through_gates, the chain goes on above the gate, since a gate hung on a free-running leaf takes every
+# buffer added above that leaf.
+proc align_ancestors {net branch {through_gates 0}} {
   set chain {}
   set inst [align_driver $net]
   while {$inst ne ""} {
     lappend chain $inst
-    if {[string match ICG* [[$inst getMaster] getName]]} break
+    if {!$through_gates && [string match ICG* [[$inst getMaster] getName]]} break
     set above [align_driver [[align_clock_input $inst] getNet]]
     if {$above eq "" || [$above getName] eq $branch} break
     set inst $above
@@ -63,21 +67,23 @@ set dbu [$block getDbUnitsPerMicron]
 set align_added 0
 for {set round 1} {$round <= $align_rounds} {incr round} {
   estimate_parasitics -placement
-  lassign [align_leaf_arrivals $align_clock] means all
+  lassign [align_leaf_arrivals $align_clock] means maxima all
   if {$round == 1} {
     set align_target_ps [lindex $all [expr {int($align_percentile / 100.0 * ([llength $all] - 1))}]]
   }
   set low [expr {$align_target_ps - $align_window_ps}]
   set high [expr {$align_target_ps + $align_window_ps}]
 
-  # Find the latest leaf below every instance of the branches
+  # Find the latest register below every instance of the branches, gated ones included
+  # Taken from the leaves' means and up to each gate only, round 4 of top run 15 delayed a gate hung on a
+  # free-running leaf and took its registers from 621 to 643 ps.
   set latest [dict create]
   set chains [dict create]
-  dict for {name mean} $means {
-    set chain [align_ancestors [$block findNet $name] $align_branch]
-    dict set chains $name $chain
-    foreach inst $chain {
-      if {![dict exists $latest $inst] || [dict get $latest $inst] < $mean} { dict set latest $inst $mean }
+  dict for {name maximum} $maxima {
+    set net [$block findNet $name]
+    dict set chains $name [align_ancestors $net $align_branch]
+    foreach inst [align_ancestors $net $align_branch 1] {
+      if {![dict exists $latest $inst] || [dict get $latest $inst] < $maximum} { dict set latest $inst $maximum }
     }
   }
 
@@ -108,5 +114,5 @@ for {set round 1} {$round <= $align_rounds} {incr round} {
   detailed_placement
 }
 estimate_parasitics -placement
-lassign [align_leaf_arrivals $align_clock] means all
+lassign [align_leaf_arrivals $align_clock] means maxima all
 puts [format "Aligned with %d buffers: registers %.1f to %.1f ps" $align_added [lindex $all 0] [lindex $all end]]

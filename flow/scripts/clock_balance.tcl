@@ -6,9 +6,10 @@
 # the target. The target is a high percentile of the register arrivals before the first round, and stays fixed,
 # because a delayed leaf also moves the percentile. Needs: balance_clock, balance_window_ps,
 # balance_percentile, balance_rounds, balance_cell, balance_at_loads, balance_move_um (0 to move no
-# leaf buffer), balance_leaf_slew_ps and balance_leaf_cell (0 and "" to resize no leaf buffer).
+# leaf buffer), balance_leaf_slew_ps and balance_leaf_cell (0 and "" to resize no leaf buffer), and
+# balance_split_leaves (1 to delay only the early registers of a leaf).
 foreach variable {balance_clock balance_window_ps balance_percentile balance_rounds balance_cell balance_at_loads
-  balance_move_um balance_leaf_slew_ps balance_leaf_cell} {
+  balance_move_um balance_leaf_slew_ps balance_leaf_cell balance_split_leaves} {
   if {![info exists $variable]} { error "clock_balance.tcl needs $variable" }
 }
 
@@ -30,7 +31,8 @@ proc clock_load_centre {net} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# Return the mean clock arrival in ps of the registers on each leaf net, and all the arrivals
+# Return the mean clock arrival in ps of the registers on each leaf net, their pins and arrivals on each, and all
+# the arrivals
 proc leaf_arrivals {clock} {
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
   set leaves {}
@@ -38,13 +40,14 @@ proc leaf_arrivals {clock} {
   dict for {pin corners} $latencies {
     set time [expr {[lindex [dict values $corners] 0] * 1e12}]
     lappend all $time
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $time
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $pin $time]
   }
   set means {}
-  dict for {net times} $leaves {
+  dict for {net registers} $leaves {
+    set times [lmap register $registers { lindex $register 1 }]
     dict set means $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
-  return [list $means [lsort -real $all]]
+  return [list $means $leaves [lsort -real $all]]
 }
 
 set block [ord::get_db_block]
@@ -96,37 +99,54 @@ puts "Leaf buffers upsized to $balance_leaf_cell: $resized"
 set balance_added 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   estimate_parasitics -placement
-  lassign [leaf_arrivals $balance_clock] means all
+  lassign [leaf_arrivals $balance_clock] means leaves all
   if {$round == 1} {
     set target [lindex $all [expr {int($balance_percentile / 100.0 * ([llength $all] - 1))}]]
   }
+  set low [expr {$target - $balance_window_ps}]
   set early {}
   dict for {net mean} $means {
-    if {$mean < $target - $balance_window_ps} { lappend early $net }
+    if {$mean < $low} { lappend early $net }
   }
   puts [format "Balance round %d: registers %.1f to %.1f ps, target %.1f ps, %d of %d leaves early" $round \
     [lindex $all 0] [lindex $all end] $target [llength $early] [dict size $means]]
   if {![llength $early]} break
 
-  # Delay each early leaf by one buffer beside its driver, or at the centre of its loads
+  # Delay each early leaf, or only its early registers, by one buffer beside its driver or at its loads
+  # A whole leaf delayed for its mean takes its late registers and the clock gates hung on it along. In top run
+  # 16 two such leaves moved the latest register from 610 to 652 ps.
   foreach name $early {
     set net [$block findNet $name]
     set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
     }
     if {$driver eq ""} continue
+    set early_pins {}
+    foreach register [dict get $leaves $name] {
+      lassign $register pin time
+      if {$time < $low} { lappend early_pins $pin }
+    }
     lassign [$driver getLocation] x y
     if {$balance_at_loads && [llength [clock_load_centre $net]]} {
       lassign [clock_load_centre $net] x y
     }
-    insert_buffer -buffer_cell $balance_cell -net [get_nets $name] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clock_balance_${round}_$balance_added -net_name clock_balance_${round}_$balance_added
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set names [list -buffer_name clock_balance_${round}_$balance_added -net_name clock_balance_${round}_$balance_added]
+    if {!$balance_split_leaves || [llength $early_pins] == $loads} {
+      insert_buffer -buffer_cell $balance_cell -net [get_nets $name] -location $location {*}$names
+    } else {
+      insert_buffer -buffer_cell $balance_cell -load_pins $early_pins -location $location {*}$names
+    }
     incr balance_added
   }
   detailed_placement
 }
 estimate_parasitics -placement
-lassign [leaf_arrivals $balance_clock] means all
+lassign [leaf_arrivals $balance_clock] means leaves all
 puts [format "Balanced with %d buffers: registers %.1f to %.1f ps" $balance_added [lindex $all 0] [lindex $all end]]

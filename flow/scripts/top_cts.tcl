@@ -324,6 +324,62 @@ set ::clock_tree_built 1
 read_top_sdc constraints/hiz_cache_func.sdc
 set_propagated_clock [all_clocks]
 
+# Return the instance that drives the clock input of a tree buffer, a clock gate or a long-wire buffer
+proc clock_parent {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Tap each late long-wire buffer of the top branch from higher up the tree
+# The clock-net repair left wire8466 driving leaves 80 um north of the level-3 buffer that fed it, and the 944
+# registers below it, the AXI read data among them, came 55 ps after the rest. No balancing can make a branch
+# earlier, so the buffer is moved one level up the tree at a time while its registers stay over 30 ps late and
+# its new driver is a tree buffer of the same branch.
+set lift_late_ps 30.0
+set lifted 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set below [dict create]
+  set total 0.0
+  dict for {pin corners} $latencies {
+    set time [expr {[lindex [dict values $corners] 0] * 1e12}]
+    set total [expr {$total + $time}]
+    set inst ""
+    foreach iterm [[$block findNet [get_full_name [get_nets -of_objects $pin]]] getITerms] {
+      if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+    }
+    while {$inst ne ""} {
+      if {[dict exists $wire_buffers [$inst getName]]} { dict lappend below [$inst getName] $time }
+      set inst [clock_parent $inst]
+    }
+  }
+  set mean [expr {$total / [dict size $latencies]}]
+  set moves 0
+  dict for {name times} $below {
+    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    set inst [$block findInst $name]
+    set parent [clock_parent $inst]
+    if {$late <= $lift_late_ps || $parent eq ""} continue
+    set grandparent [clock_parent $parent]
+    if {$grandparent eq "" || ![string match clkbuf_*_clock_top_branch_net* [$grandparent getName]]} continue
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect [[$grandparent findITerm Y] getNet]
+    puts [format "%s, %d registers %.1f ps late, tapped from %s in place of %s" $name [llength $times] $late \
+      [$grandparent getName] [$parent getName]]
+    incr lifted
+    incr moves
+  }
+  if {!$moves} break
+}
+puts "Long-wire buffers tapped higher: $lifted"
+
 # Delay the early branches of the top's registers to the 75th percentile of their arrivals
 # The update port's registers sit behind clock gates whose enables leave no time to clock them earlier, and a
 # lower target left them over the port registers' window. Every other branch is delayed to them instead.
@@ -378,6 +434,7 @@ set balance_at_loads 0
 set balance_move_um 0
 set balance_leaf_slew_ps 0
 set balance_leaf_cell ""
+set balance_split_leaves 1
 source flow/scripts/clock_balance.tcl
 global_connect
 
