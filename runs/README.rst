@@ -90,6 +90,9 @@ top run 13, slew repair at GR (trial)   global route    -41.2     -258      +4.2
 top run 13 trial (buffers at loads)     global route    -217.0    n/a       +5.0    0         n/a    n/a             Partition grid, clock leaves and repair
                                                                                                                      passes
 make signoff, clean clone (e283b75)     sign-off        -347.2    -1,622    +2.6    0         0      6,191           Sign-off from a clean checkout
+top run 16 (align over gates)           clock tree      -188.3    n/a       -115.7  n/a       n/a    n/a             Top level clock alignment
+top run 17 (early registers only)       global route    -55.2     -4,515    +5.1    0         n/a    n/a             Top level clock alignment
+top run 18 (north branch tapped)        global route    -40.0     -514      -2.2    0         n/a    n/a             Top level clock alignment
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The layout pictures of the latest runs are in the pictures folder beside this

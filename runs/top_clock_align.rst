@@ -172,3 +172,65 @@ Still open after run 11:
   447 ps. The gate copies add load to the enable and scan-enable nets.
 * The gate copies have been through no equivalence or scan check yet, and no
   figure of run 11 is from extracted wires.
+
+Runs 16 to 18: gated registers and the late north branch
+--------------------------------------------------------
+
+The top of the fifth clean-checkout run (top run 15) left the tree stage with
+its registers at 527 to 643 ps, and its repairs then added 3,582 and 1,081 hold
+buffers. The alignment step had moved the latest register in its fourth round:
+
+.. code-block:: text
+
+   Align round 4: registers 497.6 to 621.1 ps, target 542.0 ps, 42 buffers
+   Align round 5: registers 521.9 to 642.5 ps, target 542.0 ps, 6 buffers
+
+The registers at 642.5 ps were ``u_config_core.read_data``, behind gate
+``_54655_``. The tree stage hangs that gate on the free-running leaf
+``clkbuf_leaf_35`` because the tree builder reached it through a long-wire
+buffer. The alignment step took each leaf's mean arrival and followed a gated
+leaf's chain only up to its gate, so the level-2 buffer above leaf 35 looked
+early enough, and the buffer added above it delayed the gate's registers too.
+
+Runs 16 to 18 start from run 15's placed database and were taken to global
+route in a separate build folder, on eight to twelve threads:
+
+* Run 16. The alignment judges each point by the latest register below it,
+  gated registers included. Its registers ended at 455 to 621 ps, and the
+  balancing step then took them to 652 ps, because it delayed two whole leaves
+  for their mean, late registers and hung gates included.
+* Run 17. The balancing step also delays only the early registers of a leaf
+  (``balance_split_leaves``, set at the top only, so the partition's tree does
+  not change).
+* Run 18. The clock-net repair had left ``wire8466`` driving seven leaves, three
+  of them 80 um north of the level-3 buffer that fed it, and the 1,449 registers
+  below it (the AXI read data among them) came 74 ps after the mean. The tree
+  stage now taps such a long-wire buffer one level higher while its registers are
+  over 30 ps late. ``wire8466`` went up three levels, to ``clkbuf_0`` of the top
+  branch, and its registers ended 31.5 ps late.
+
+==============================================  ==============  ==============  ==============  ==============
+Figure                                          Run 15          Run 16          Run 17          Run 18
+==============================================  ==============  ==============  ==============  ==============
+registers after the tree, SS estimate (ps)      527.4 to 642.5  527.3 to 652.3  527.3 to 609.6  507.6 to 553.6
+delay buffers to the partitions                 0               0               0               1
+setup and hold after the tree (ps)              -188.4, -117.6  -188.3, -115.7  -188.5, -117.6  -157.8, -88.2
+hold buffers after the tree                     3,582           n/a             3,381           2,899
+setup and hold after repair (ps)                -51.0, +4.5     n/a             -50.0, +4.5     -62.6, +4.5
+setup and hold at global route (ps)             -286.3, +4.6    n/a             -55.2, +5.1     -40.0, -2.2
+setup TNS at global route (ps)                  n/a             n/a             -4,515          -514
+hold buffers at global route                    1,081           n/a             322             1,328
+registers at global route (ps)                  n/a             n/a             472 to 582      490 to 566
+==============================================  ==============  ==============  ==============  ==============
+
+Run 18 started its global route with hold at -39.7 ps, against -13.3 ps in run
+17, and its hold repair there found 1,110 endpoints under 5 ps. Its log reports
+17 buffers, but the database holds 1,328 more hold buffers (4,227) than
+after the tree stage, so the count above is taken from the database. The
+estimate of the north branch's new long wire on M5 is the likely cause, and it
+was not studied further. The slew repair that ends the stage left hold at
+-2.2 ps. Legalization at global route still moved cells up to 26.5 um (run 15:
+30.6 um).
+
+Runs 16 to 18 were not routed in detail. Run 18's flow is the one that the sixth
+clean-checkout run of ``make signoff`` builds.
