@@ -577,16 +577,23 @@ clock gate whose registers lie in groups more than 50 um apart gets a copy of
 itself for each further group, and an enable wire longer than 80 um gets a
 buffer beside its logic, because the gates are moved among their registers. The
 tree builder gives each clock gate's branch a tree of its own and does not
-balance the branches, which left the top's registers 200 ps apart. An alignment
-step therefore delays every early leaf by one buffer a round, placed at the
-highest point of its branch below which every register still arrives within
-15 ps of the target, so that a gated branch or a whole subtree takes a single
-buffer. The target is the 75th percentile of the top's register arrivals, because
+balance the branches, which left the top's registers 200 ps apart. A long-wire
+buffer that the clock-net repair leaves in the register branch is tapped one
+level higher at a time while its registers arrive more than 30 ps after the
+mean, since no delay can make a late branch earlier. In top run 18 this moved
+the buffer that feeds the AXI registers in the north up three levels. An alignment
+step then delays every early leaf by one buffer a round, placed at the
+highest point of its branch below which every register, gated ones included,
+still arrives within 15 ps of the target, so that a gated branch or a whole
+subtree takes a single buffer. The target is the 75th percentile of the top's register arrivals, because
 the update port's registers sit behind clock gates whose enables leave no time to
 clock them earlier, and every other branch is brought to them instead. Each
 register file is clocked from a buffer of its own beside the nearest leaf,
 delayed to just below the target, and a clock gate that the tree builder reached
-through long-wire buffers is hung on the nearest leaf. Delay buffers are then
+through long-wire buffers is hung on the nearest leaf. The balancing step of
+the partition then runs at the top with the median as its target, and there it
+delays only a leaf's early registers, because a leaf can also carry late
+registers and clock gates. Delay buffers are then
 added at the branch's start until the mean arrival at the top's registers matches
 that of the partitions' registers (the arrival at the partition clock pin plus
 the insertion delay in the partition's slow view), but never closer than 40 ps
@@ -839,9 +846,9 @@ top trunk                                263 ps from the pin to the root's outpu
                                          (top level clock tree and routing, section
                                          Trunk and root), and 242.4 ps to the clock pin
                                          of ``u_bank0`` with the two BUFx24 of run 5
-insertion delay, both levels             438.4 to 526.6 ps at SS, 88.2 ps of skew (flat
-                                         timing, repairs at global route and on
-                                         the routed database, top run 13)
+insertion delay, both levels             441.8 to 525.7 ps at SS, 83.9 ps of skew (flat
+                                         timing, sign-off from a clean checkout,
+                                         sixth run, top run 19)
 partition power                          41.1 mW on the workload (estimate), 0.291%
                                          static drop on VDD and 0.222% on VSS
                                          (partition grid, clock leaves and repair
@@ -853,9 +860,6 @@ setup after extraction, partition        +0.7 ps at SS, hold +0.6 ps at FF
 
 These are still estimates or open: the partition port budget, which flat timing
 has not yet confirmed, the tag SRAM power (kept as the project's figure) and the
-bump positions (until the GPU's bump map). The insertion delay and skew above are
-those of top run 13 ("Repairs at global route and on the routed database"). The
-top of the fifth clean-checkout run of ``make signoff`` (top run 15, on bank run 8)
-read 470.2 to 610.1 ps and 139.9 ps of skew in flat timing, over both limits,
-because its tree's alignment overshot ("Sign-off from a clean checkout", fifth
-run).
+bump positions (until the GPU's bump map). The top of the fifth clean-checkout
+run (top run 15) had read 470.2 to 610.1 ps and 139.9 ps of skew, because its
+tree's alignment overshot ("Top level clock alignment", runs 16 to 18).

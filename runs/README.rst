@@ -93,7 +93,13 @@ make signoff, clean clone (e283b75)     sign-off        -347.2    -1,622    +2.6
 top run 16 (align over gates)           clock tree      -188.3    n/a       -115.7  n/a       n/a    n/a             Top level clock alignment
 top run 17 (early registers only)       global route    -55.2     -4,515    +5.1    0         n/a    n/a             Top level clock alignment
 top run 18 (north branch tapped)        global route    -40.0     -514      -2.2    0         n/a    n/a             Top level clock alignment
+make signoff, clean clone (1a05521)     sign-off        -54.2     -1,786    -2.1    0         0      6,148           Sign-off from a clean checkout
+top run 15, routed repair (trial)       route pass 6    +0.7      0         +12.0   0         7      n/a             Sign-off from a clean checkout
+top run 19, routed repair (trial)       route, stop     -39.5     -44.5     +12.0   0         n/a    n/a             Sign-off from a clean checkout
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
+
+The two routed-repair trials of top runs 15 and 19 give the repair's own estimate
+before its route, which neither finished.
 
 The layout pictures of the latest runs are in the pictures folder beside this
 page.

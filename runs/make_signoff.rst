@@ -340,3 +340,70 @@ The lock check had no copy to compare with in the clone and reported N/A.
 run 13 is no longer what the flow builds, because its partition is not bank run
 8. Its figures stay in the earlier runs above as the best top so far.
 
+
+Sixth run
+---------
+
+``make signoff`` (THREADS=6) was started in a fresh clone of commit 1a05521,
+with an empty build folder and an empty HOME, at 08:26. It carries the top's
+clock-tree changes of top runs 16 to 18 (Top level clock alignment). Two trials
+of a repair on the routed top ran beside it at a lower priority. The run ended
+at 12:02, 3 h 36 min after it started:
+
+.. code-block:: text
+
+   2026-12-23 09:28 final database, extracted setup 0.7 ps, hold 7.1 ps (37 s)
+   2026-12-23 09:41 cts: trunk of 2 buffers, 1 delay buffers, setup -157.8 ps, hold -88.2 ps at SS
+   2026-12-23 09:46 timing repaired after the tree, setup -62.6 ps, hold 4.5 ps
+   2026-12-23 10:13 global route, setup -40.0 ps, hold -2.2 ps
+   2026-12-23 11:25 detailed route, 0 markers
+   2026-12-23 11:26 final database, extracted setup -43.6 ps, hold -7.0 ps
+   signoff_bank       ok    SIGNOFF PASS hiz_bank: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   flat_timing        FAIL  FAIL flat timing
+   signoff_top        ok    SIGNOFF OPEN hiz_cache (not signed off): 25 passed; open: slack, clocks, electrical; ...
+   make signoff: some steps failed
+
+The partition's ``final.v`` and ``final.def`` have the SHA-256 of bank run 8
+(``0bf1964c...`` and ``47393a35...``), so the new option of the balancing step
+left its tree unchanged, and it gave SIGNOFF PASS from a clean checkout. The
+top (top run 19) reached global route with the stage lines of top run 18 and
+routed without a marker in 1 h 12 min:
+
+============================  ==============================================
+Check                         Result
+============================  ==============================================
+Partition sign-off            PASS
+Top sign-off                  OPEN: setup -54.2 ps on 181 endpoints (worst
+                              ``t1_req_valid`` to ``_54805_/ENA``), hold
+                              -2.1 ps at FF on 1, slew 10 pins at SS (worst
+                              0.376 ns), clock slew 101.8 ps at TT on 8 pins
+Port-register skew            PASS at every corner (45.09 ps at SS against
+                              45.45 ps; run 15: 68.3 ps)
+Flat timing                   FAIL: setup -51 ps on 354 endpoints, hold -2 ps
+                              on 1; insertion 441.8 to 525.7 ps and skew
+                              83.9 ps pass
+IR drop                       PASS, 2.447% VDD and 2.438% VSS
+Scan shift, four-state        PASS
+Utilization, channels         PASS (54.3%; no plain channel over 12 um)
+SLVT, pin tracks, latency     PASS (11.8% and 14.9%; 2,288 of 2,288; 9 edges)
+============================  ==============================================
+
+The worst setup paths end at clock-gate enables again, as in top run 13. The
+clock slew misses lie on a gated leaf of the eviction buffer whose ten pins
+spread over about 43 by 50 um. The layout pictures were not redrawn for this
+run.
+
+Repair on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage that repairs the routed top, extracted in a session of its own, was
+tried beside the run and is not in the flow. It routes again the nets of every
+touched cell and of the untouched cells within 1 um in its row, and on DRT-1231
+routes the named pin's nets again and retries. On top run 15's route it touched
+1,133 cells and 1,579 neighbours (5,319 nets) and estimated setup from -329.1 to
++0.7 ps; its detailed route on four low-priority threads was down to 7 markers
+after six passes, without DRT-1231, when it was stopped. On this run's route
+(top run 19) it touched 1,723 cells and estimated setup from -43.6 to -39.5 ps
+(TNS -1,775 to -44.5 ps) with 7 slew misses, because the worst endpoints are
+clock-gate enables. Its route was stopped after its first pass (9,003
+markers), so neither trial has an extracted figure.

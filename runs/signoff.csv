@@ -23,16 +23,16 @@ hiz_cache,bench_test_latency_cycles,9
 hiz_cache,bench_test_latency_spread,0
 hiz_cache,bench_test_miss_rate,0.0121
 hiz_cache,bench_updates_per_cycle,0.5001
-hiz_cache,cell_area_um2,6190.96
+hiz_cache,cell_area_um2,6148.04
 hiz_cache,core_area_um2,89962.3
 hiz_cache,die_area_um2,92134.6
 hiz_cache,excepted_endpoints,290
 hiz_cache,exceptions,15
-hiz_cache,hold_slack_ns,0.002635
+hiz_cache,hold_slack_ns,-0.002147
 hiz_cache,max_delays_ns,0.909
 hiz_cache,period_ns,0.909
-hiz_cache,power_mw,202.955
-hiz_cache,setup_slack_ns,-0.347201
+hiz_cache,power_mw,202.713
+hiz_cache,setup_slack_ns,-0.054152
 hiz_cache,synth_cells,32095
 hiz_cache,timed_endpoints,33302
-hiz_cache,wire_length_um,587022
+hiz_cache,wire_length_um,575212
