@@ -575,7 +575,12 @@ arrivals. At the top, the trunk's buffers are BUFx24 about 85 um
 apart, and the register branch leaves the root through a buffer of its own. A
 clock gate whose registers lie in groups more than 50 um apart gets a copy of
 itself for each further group, and an enable wire longer than 80 um gets a
-buffer beside its logic, because the gates are moved among their registers. The
+buffer beside its logic, because the gates are moved among their registers. A
+leaf below a clock gate whose registers spread over more than 50 um of width and
+height together, and over at least 10 um each way, is cut in two along its longer
+side, and a copy of its buffer on the same input drives the far half. One such
+leaf, 43 by 50 um, gave its far registers 102 ps of clock slew at TT once routed
+(top run 19). The
 tree builder gives each clock gate's branch a tree of its own and does not
 balance the branches, which left the top's registers 200 ps apart. A long-wire
 buffer that the clock-net repair leaves in the register branch is tapped one
@@ -597,7 +602,12 @@ registers and clock gates. Delay buffers are then
 added at the branch's start until the mean arrival at the top's registers matches
 that of the partitions' registers (the arrival at the partition clock pin plus
 the insertion delay in the partition's slow view), but never closer than 40 ps
-to the 595 ps limit.
+to the 595 ps limit. After the setup repair that follows the tree, a clock gate
+whose enable still misses setup gets a buffer at its clock input, in up to two
+rounds, while its latest register stays below the 90th percentile of the top's
+register arrivals. A gate is clocked about 80 ps ahead of its own registers, which
+no sizing of the enable logic can win back, and in top run 19 the enable of a
+gate behind the west test port missed setup by 54 ps at sign-off.
 
 The target is at most 595 ps of insertion delay to any flop or macro and 100 ps of
 skew across both levels. The top tree is balanced against the partition's
@@ -682,9 +692,10 @@ their nets again. It runs twice, each pass on wires extracted in a session of
 its own, because the nets that the first pass changes come out a few
 picoseconds slower once detail-routed than it had estimated. At the top's
 global route, slew and capacitance are repaired once more after the setup and
-hold repairs, with a 20% margin, because those repairs leave pins over the
-limit and the detailed route reads the slew of long nets a fifth or more above
-the global route's estimate. At the top the same repair stopped the router on a pin left
+hold repairs, with a 35% margin, because those repairs leave pins over the
+limit and the detailed route read the slew of long nets up to 45% above the
+global route's estimate (ten pins up to 0.376 ns in top run 19). The hold
+repair there takes the endpoints under 8 ps. At the top the same repair stopped the router on a pin left
 without an access point (DRT-1231), so the top is finished from its detailed
 route.
 

@@ -316,6 +316,85 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Split each wide leaf below a clock gate between its buffer and a copy of that buffer
+# For a gate of a few registers the tree builder made one leaf 43 by 50 um wide, and the routed wire gave its
+# far registers 102 ps of clock slew at TT. The loads of a gated leaf wider than 50 um are cut in two along its
+# longer side, and a copy of the leaf buffer with the same input drives the far half from among them, so that
+# both halves keep the leaf's delay. A leaf that lies along a column less than 10 um wide is left alone, and so
+# are the free-running leaves. Splitting them all loaded the buffers above the column leaves of the eviction
+# queues with their copies and moved the top's latest register from 555 to 566 ps.
+set leaf_span [expr {50 * $dbu}]
+set leaf_depth [expr {10 * $dbu}]
+set leaf_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 4 || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set gated 0
+  set above $driver
+  while {$above ne "" && !$gated} {
+    set input [$above findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set above ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set above [$iterm getInst] }
+    }
+    if {$above ne "" && [string match ICG* [[$above getMaster] getName]]} { set gated 1 }
+  }
+  if {!$gated} continue
+
+  # Keep to leaves, whose loads are registers and the tree builder's dummy loads
+  set leaf 1
+  set points {}
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|ICG)} [$master getName]]} { set leaf 0 }
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  if {!$leaf} continue
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $leaf_span || min($width, $height) < $leaf_depth} continue
+
+  # Cut along the longer side and drive the second half from the copy
+  set points [lsort -integer -index [expr {$height > $width}] $points]
+  set half [expr {[llength $points] / 2}]
+  set halves [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+  set centres {}
+  foreach points_of_half $halves {
+    set xs [lmap point $points_of_half {lindex $point 0}]
+    set ys [lmap point $points_of_half {lindex $point 1}]
+    lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  $driver setLocation {*}[lindex $centres 0]
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+  $copy setLocation {*}[lindex $centres 1]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block [$driver getName]_split_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  foreach point [lindex $halves 1] {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  puts [format "%s split, leaf %.1f by %.1f um, %d loads" [$net getName] [expr {$width / double($dbu)}] \
+    [expr {$height / double($dbu)}] [llength $loads]]
+  incr leaf_copies
+}
+puts "Leaf buffer copies: $leaf_copies"
 detailed_placement
 global_connect
 

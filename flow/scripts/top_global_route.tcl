@@ -39,19 +39,20 @@ global_route -end_incremental
 # Repair hold, then route the changed nets again
 # Each buffer added here reroutes the global route incrementally, which took over half an hour for 534
 # endpoints under the 15 ps margin of the tree stage. That margin stays at the tree stage, and this repair
-# takes the endpoints under 5 ps.
+# takes the endpoints under 8 ps, since top run 19 signed off at -2.1 ps at FF on a register file's write data.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 # Repair slew and capacitance again, with a margin
 # The setup and hold repairs leave about 70 pins over the slew limit, and the detailed route reads the slew of
-# the worst of them a fifth above the global route's estimate.
+# the worst of them a fifth above the global route's estimate. In top run 19 the routed slew of ten pins came
+# up to 0.376 ns against the 0.32 ns limit, on long wires from flops' outputs, so the slew margin is 35%.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 35 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
