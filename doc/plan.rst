@@ -564,14 +564,16 @@ are taken off the net while the tree is built and then hung on the nearest leaf
 of the register tree. A gated branch with few registers gets no leaf buffer of
 its own, and its last buffer can stand far from them, so every leaf buffer whose
 registers' centre lies more than 25 um away is moved to that centre. A leaf
-buffer whose registers see more than 60 ps of clock slew in the tree's own
+buffer whose registers see more than 50 ps of clock slew in the tree's own
 estimate at SS is then upsized from BUFx8 to BUFx12f, because such leaves, with
 about 22 registers spread along a pin channel, read up to 68 ps at TT once
 routed against the 60 ps limit. The tree
 builder balances the gated branches against the free-running ones only coarsely,
 so a balancing step then delays each early leaf by a BUFx8 at its registers'
 centre until they arrive within 15 ps below the 95th percentile of all register
-arrivals. At the top, the trunk's buffers are BUFx24 about 85 um
+arrivals. A delay buffer that then drives a leaf over the same bar is upsized as
+well, since one such BUFx8 gave its 21 registers 62.0 ps at TT in the seventh
+clean-checkout run. At the top, the trunk's buffers are BUFx24 about 85 um
 apart, and the register branch leaves the root through a buffer of its own. A
 clock gate whose registers lie in groups more than 50 um apart gets a copy of
 itself for each further group, and an enable wire longer than 80 um gets a
@@ -687,7 +689,7 @@ placement, scan stitching, repair, clock tree and its repair, global and detaile
 routing, a timing repair on the routed database (partition only), and finishing,
 each from the previous stage's database. The chains are stitched by location.
 The repair on the routed database reads the extracted wires, resizes and buffers
-for slew, setup and hold, legalizes only the cells that it touched, and routes
+for slew (with a 10% margin), setup and hold, legalizes only the cells that it touched, and routes
 their nets again. It runs twice, each pass on wires extracted in a session of
 its own, because the nets that the first pass changes come out a few
 picoseconds slower once detail-routed than it had estimated. At the top's
@@ -857,9 +859,11 @@ top trunk                                263 ps from the pin to the root's outpu
                                          (top level clock tree and routing, section
                                          Trunk and root), and 242.4 ps to the clock pin
                                          of ``u_bank0`` with the two BUFx24 of run 5
-insertion delay, both levels             441.8 to 525.7 ps at SS, 83.9 ps of skew (flat
+insertion delay, both levels             443.0 to 545.6 ps at SS, 102.6 ps of skew (flat
                                          timing, sign-off from a clean checkout,
-                                         sixth run, top run 19)
+                                         seventh run, top run 21); 441.8 to
+                                         525.7 ps and 83.9 ps in the sixth run
+                                         (top run 19)
 partition power                          41.1 mW on the workload (estimate), 0.291%
                                          static drop on VDD and 0.222% on VSS
                                          (partition grid, clock leaves and repair
@@ -873,4 +877,7 @@ These are still estimates or open: the partition port budget, which flat timing
 has not yet confirmed, the tag SRAM power (kept as the project's figure) and the
 bump positions (until the GPU's bump map). The top of the fifth clean-checkout
 run (top run 15) had read 470.2 to 610.1 ps and 139.9 ps of skew, because its
-tree's alignment overshot ("Top level clock alignment", runs 16 to 18).
+tree's alignment overshot ("Top level clock alignment", runs 16 to 18). In the
+seventh run the tree stage added no delay buffer at the root, because the top's
+latest register already lay within 40 ps of the insertion limit in the tree's
+own estimate, and the skew came out 2.6 ps over its limit.

@@ -407,3 +407,92 @@ after six passes, without DRT-1231, when it was stopped. On this run's route
 (TNS -1,775 to -44.5 ps) with 7 slew misses, because the worst endpoints are
 clock-gate enables. Its route was stopped after its first pass (9,003
 markers), so neither trial has an extracted figure.
+
+Seventh run
+-----------
+
+``make signoff`` (THREADS=6) was started in a fresh clone of commit 9fc5341,
+with an empty build folder and an empty HOME, at 14:18. It carries the top's
+split gated leaves, the clock delays of late clock gates and the global route's
+new margins (Top clock gates and wide leaves). The run ended at 17:39, 3 h 21
+min after it started:
+
+.. code-block:: text
+
+   2026-12-23 14:22 timing repaired after the tree, setup 14.1 ps, hold 12.7 ps (47 s)
+   2026-12-23 14:24 global route, setup 10.8 ps, hold 5.6 ps (111 s)
+   2026-12-23 15:14 final database, extracted setup 1.0 ps, hold 4.8 ps (45 s)
+   2026-12-23 15:27 cts: trunk of 2 buffers, 0 delay buffers, setup -153.0 ps, hold -92.0 ps at SS
+   2026-12-23 15:33 timing repaired after the tree, setup -21.7 ps, hold 8.1 ps
+   2026-12-23 15:43 global route, setup -41.4 ps, hold 8.0 ps
+   2026-12-23 16:54 detailed route, 0 markers
+   2026-12-23 16:55 final database, extracted setup -37.2 ps, hold 0.7 ps
+   signoff_bank       FAIL  SIGNOFF FAIL hiz_bank (not signed off): 24 passed; failed: clocks, electrical; ...
+   flat_timing        FAIL  FAIL flat timing
+   signoff_top        FAIL  SIGNOFF FAIL hiz_cache (not signed off): 24 passed; failed: electrical, levels; open: slack, clocks; ...
+   make signoff: some steps failed
+
+The partition was not rebuilt as in the sixth run. Its tree stage gave the same
+database, but the repair after it did not: ``optimize_mirroring`` mirrored 12,981
+instances against 12,980, and every stage after it differed (global route
++10.8 ps against +10.1 ps). The partition's sign-off then failed on clock slew at
+TT (62.0 ps on 5 pins, worst ``u_line_state.dirty_bits[138]``, against 60 ps;
+the sixth run read 59.2 ps) and on slew at SS (one pin, 0.326 ns at the D input
+of ``g_way[0].u_data_sram.write_data[89]``). The five clock pins share one leaf
+of 21 registers that a BUFx8 delay buffer of the balancing step drives. The
+step upsized slow leaf buffers before it added its delay buffers, and never
+those. The top's ``levels`` check fails because the partition's report says
+FAIL, and its ``electrical`` check only because the pending row for the top's
+slew had nothing left under it.
+
+The partition's new view moved the top's placement and tree (top run 21). The
+update port's gate ``_54788_`` hung on a leaf buffer loaded with 47.6 fF, its
+registers came at 589.9 ps in the tree's own estimate, and the stage added no
+delay buffer at the root, which left the top's registers 15 ps before the
+partitions' there. The gate delays of the repair after the tree took its setup
+to -21.7 ps (top run 19: -62.6 ps).
+
+============================  ==============================================
+Check                         Result
+============================  ==============================================
+Partition sign-off            FAIL: clock slew 62.0 ps at TT on 5 pins, slew
+                              0.326 ns at SS on 1 pin; setup +1.0 ps, hold
+                              +6.3 ps at FF, IR 0.267% VDD and 0.221% VSS
+Top sign-off                  FAIL (levels), open: setup -37.2 ps on 89
+                              endpoints (worst ``u_tracker.state[5]`` to
+                              ``read_quad[17]``; sixth run -54.2 ps on 181),
+                              hold -5.6 ps at FF on 2 (input ``axi_bvalid``),
+                              clock slew 104.1 ps at TT on 7 pins (worst
+                              ``u_test0.rsp_valid``, and six fill-sender data
+                              registers at 70 ps); slew at SS passes (worst
+                              0.288 ns)
+Port-register skew            FAIL at SS by 0.14 ps (45.59 ps against
+                              45.45 ps, 3 of 1,023 registers, earliest
+                              ``u_test1.rsp_data[4]``), PASS at TT and FF
+Flat timing                   FAIL: setup -44 ps on 309 endpoints, hold -4 ps
+                              on 4, skew 102.6 ps at SS (443.0 to 545.6 ps)
+IR drop                       PASS, 2.448% VDD and 2.439% VSS
+DRC and LVS                   PASS at both levels
+Scan shift, four-state        PASS
+Utilization, channels         PASS (54.3%; no plain channel over 12 um)
+SLVT, pin tracks, latency     PASS (11.9% and 15.5%; 2,288 of 2,288; 9 edges)
+============================  ==============================================
+
+The top's setup and slew improved, and its clock slew misses moved to other
+leaves, which the split of gated leaves does not reach: ``u_test0.rsp_valid`` is
+on a free-running leaf. The flat skew fails because the root's delay buffer was
+left out. The layout pictures were not redrawn for this run.
+
+Leaf delay buffers in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The balancing step now upsizes the delay buffers that drive leaves with the same
+bar as the leaf buffers, and the bar is 50 ps in the tree's own SS estimate in
+place of 60 ps. The repair on the routed partition repairs slew with a 10%
+margin. Bank run 9 replayed the seventh run's placed partition with these
+changes: five delay buffers became BUFx12f, among them
+``clock_balance_1_1343539``, the driver of the failing leaf, and the five leaf
+buffers upsized before are the same. Its global route read +10.1 ps and +7.0 ps
+and its detailed route left no marker. The run was stopped during its first
+repair on the routed database, so the changes have neither a routed clock-slew
+figure nor a sign-off.

@@ -89,7 +89,9 @@ set_propagated_clock [all_clocks]
 # over 25 um away is moved there, and each delay buffer stands there too. A BUFx4 there drove 22 registers at
 # 96 ps, so the delay buffers are BUFx8. A new buffer at the centre in place of a move made those leaves 50 ps
 # later than the rest. A BUFx8 leaf driving 22 registers spread along a pin channel gave them 68 ps at TT
-# once routed, where the estimate here read 72 ps at SS, so such leaves become BUFx12f.
+# once routed, where the estimate here read 72 ps at SS, so such leaves become BUFx12f, and so do the delay
+# buffers that drive a leaf. The bar is 50 ps, since a leaf driven by a BUFx8 delay buffer read 62.0 ps at TT
+# in the seventh clean-checkout run.
 set balance_clock core_clk
 set balance_window_ps 15
 set balance_percentile 95
@@ -97,7 +99,7 @@ set balance_rounds 4
 set balance_cell BUFx8_ASAP7_75t_L
 set balance_at_loads 1
 set balance_move_um 25
-set balance_leaf_slew_ps 60
+set balance_leaf_slew_ps 50
 set balance_leaf_cell BUFx12f_ASAP7_75t_L
 set balance_split_leaves 0
 source $project_root/flow/scripts/clock_balance.tcl

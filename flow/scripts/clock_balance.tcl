@@ -76,25 +76,29 @@ if {$balance_move_um > 0} {
 puts "Leaf buffers moved to their loads: $moved"
 
 # Upsize each leaf buffer whose registers see a slow clock edge
-set resized 0
-if {$balance_leaf_slew_ps > 0} {
-  set leaf_master [[ord::get_db] findMaster $balance_leaf_cell]
+proc upsize_slow_leaves {pattern bar cell} {
+  set block [ord::get_db_block]
+  set leaf_master [[ord::get_db] findMaster $cell]
+  set resized 0
   estimate_parasitics -placement
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
+    if {![string match $pattern [$inst getName]]} continue
     set pin [get_pins [$inst getName]/Y]
     set slew 0
     foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
       set slew [expr {max($slew, [get_property $load slew_max])}]
     }
-    if {$slew > $balance_leaf_slew_ps && [[$inst getMaster] getWidth] < [$leaf_master getWidth]} {
+    if {$slew > $bar && [[$inst getMaster] getWidth] < [$leaf_master getWidth]} {
       $inst swapMaster $leaf_master
       incr resized
     }
   }
   detailed_placement
+  puts "Leaf buffers $pattern upsized to $cell: $resized"
 }
-puts "Leaf buffers upsized to $balance_leaf_cell: $resized"
+if {$balance_leaf_slew_ps > 0} {
+  upsize_slow_leaves clkbuf_* $balance_leaf_slew_ps $balance_leaf_cell
+}
 
 set balance_added 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
@@ -146,6 +150,12 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     incr balance_added
   }
   detailed_placement
+}
+
+# Upsize the delay buffers that now drive leaves, too
+# A BUFx8 delay buffer at the loads of a 21-register leaf of the line state gave them 62.0 ps at TT once routed.
+if {$balance_leaf_slew_ps > 0} {
+  upsize_slow_leaves clock_balance_* $balance_leaf_slew_ps $balance_leaf_cell
 }
 estimate_parasitics -placement
 lassign [leaf_arrivals $balance_clock] means leaves all

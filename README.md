@@ -11,26 +11,27 @@ tag SRAM and four data SRAMs.
 ![Top level, routed](runs/pictures/hiz_cache_routed.png)
 
 The RTL is frozen. Both levels are routed to GDS and have been through full
-sign-off runs in both modes. The latest build is the sixth clean-checkout run of
-`make signoff` (commit 1a05521, "Sign-off from a clean checkout", sixth run,
-3 h 36 min). Its partition (bank run 8, "Partition grid, clock leaves and repair
-passes") gave SIGNOFF PASS, with setup +0.7 ps, hold +0.6 ps, a VSS drop of
-0.222% and clock slew of 59.2 ps at TT. Its top (top run 19, with the clock-tree
-changes of "Top level clock alignment") gave SIGNOFF OPEN: setup -54.2 ps on 181
-endpoints, all at clock-gate enables, hold -2.1 ps at FF on one endpoint, 10
-slew pins at SS and clock slew of 101.8 ps at TT on 8 pins. Port-register skew
-now passes. Flat timing reads -51 ps of setup and -2 ps of hold, with insertion
-of 441.8 to 525.7 ps and 83.9 ps of skew, both within their limits. Every other
-project check passes. The design is not signed off: the misses are listed in
-`signoff/pending` with their figures, and closing them is the next work.
+sign-off runs in both modes. The latest build is the seventh clean-checkout run of
+`make signoff` (commit 9fc5341, "Sign-off from a clean checkout", seventh run,
+3 h 21 min). Its partition was rebuilt differently from the sixth run, whose
+partition (bank run 8) gave SIGNOFF PASS, and gave SIGNOFF FAIL on clock slew at
+TT (62.0 ps on 5 pins against 60 ps) and on one slew pin at SS (0.326 ns). Its
+top (top run 21, with the changes of "Top clock gates and wide leaves") gave
+SIGNOFF FAIL through the partition's result, with setup -37.2 ps on 89 endpoints
+(sixth run: -54.2 ps on 181), hold -5.6 ps at FF on 2 endpoints, clock slew of
+104.1 ps at TT on 7 pins and port-register skew 0.14 ps over its limit at SS.
+Slew at SS now passes. Flat timing reads -44 ps of setup, -4 ps of hold and
+102.6 ps of skew. Every other project check passes. The design is not signed
+off: the misses are listed in `signoff/pending` with their figures, and closing
+them is the next work.
 
 * Closed: the specification and its review, the protocol models, the frozen RTL of
   both levels, the testbench with its mutant and coverage checks, the constraints of
-  both modes, the partition's sign-off from a clean checkout, and the top's DRC,
-  LVS, IR drop, port-register skew, equivalence and RTL check.
-* Open: the top's setup and hold, slew and clock slew, and flat setup and hold
-  (see `signoff/pending`). A repair stage for the routed top was tried beside the
-  sixth run and is not yet in the flow.
+  both modes, and the top's DRC, LVS, IR drop, equivalence and RTL check.
+* Open: the partition's clock slew and slew in the seventh run (the flow has
+  been changed for both since, not yet through sign-off), the top's setup and
+  hold, clock slew and port-register skew, and flat setup, hold and skew (see
+  `signoff/pending`).
 * The layout pictures are those of the fifth run and were not redrawn.
 
 ## Targets
@@ -40,25 +41,25 @@ project check passes. The design is not signed off: the misses are listed in
 | Quad tests a cycle | at least 2.0 | 2.0000 | bench run `workload` | 1a302fc |
 | Updates a cycle | at least 0.5 | 0.5001 | bench run `workload` | 1a302fc |
 | Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles in every bank, spread 0 | latency per bank script | 1a302fc |
-| Setup at SS, partition | slack at least 0 | +0.7 ps (extracted, sign-off) | Partition grid, clock leaves and repair passes (bank run 8) | e283b75 |
-| Hold at SS and FF, partition | slack at least 0 | +19.5 ps SS, +0.6 ps FF (sign-off) | Partition grid, clock leaves and repair passes (bank run 8) | e283b75 |
-| Setup at SS, top | slack at least 0 | -54.2 ps on 181 endpoints, worst at clock-gate enables (sign-off) | Sign-off from a clean checkout, sixth run (top run 19) | 1a05521 |
-| Hold at SS and FF, top | slack at least 0 | +20.2 ps SS, -2.1 ps FF on 1 endpoint (sign-off) | Sign-off from a clean checkout, sixth run (top run 19) | 1a05521 |
-| Flat timing, both levels | slack at least 0 | func: setup -51 ps SS with 354 violating endpoints, hold -2 ps FF on 1 | flat timing script, Sign-off from a clean checkout, sixth run (top run 19) | 1a05521 |
-| SLVT share | at most 35% | partition 11.8%, top 14.9% (both routed) | SLVT script, Sign-off from a clean checkout, sixth run (top run 19) | 1a05521 |
+| Setup at SS, partition | slack at least 0 | +1.0 ps (extracted, sign-off) | Sign-off from a clean checkout, seventh run | 9fc5341 |
+| Hold at SS and FF, partition | slack at least 0 | +27.8 ps SS, +6.3 ps FF (sign-off) | Sign-off from a clean checkout, seventh run | 9fc5341 |
+| Setup at SS, top | slack at least 0 | -37.2 ps on 89 endpoints (sign-off) | Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
+| Hold at SS and FF, top | slack at least 0 | +14.9 ps SS, -5.6 ps FF on 2 endpoints (sign-off) | Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
+| Flat timing, both levels | slack at least 0 | func: setup -44 ps SS with 309 violating endpoints, hold -4 ps FF on 4 | flat timing script, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
+| SLVT share | at most 35% | partition 11.9%, top 15.5% (both routed) | SLVT script, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
 | Partition starting utilization | 54% | 54.3% | utilization script | 2949eb2 |
-| Plain channels | at most 12 um | 12 gaps, none plain and wider than 12 um (routed top) | channel script, Sign-off from a clean checkout, sixth run (top run 19) | 1a05521 |
-| Partition pins on top tracks | every pin | 2,288 of 2,288 (routed top) | pin track script, Sign-off from a clean checkout, sixth run (top run 19) | 1a05521 |
-| Clock insertion delay | at most 595 ps | 441.8 to 525.7 ps at SS across both levels (routed, extracted) | flat timing script, Sign-off from a clean checkout, sixth run (top run 19) | 1a05521 |
-| Skew across the hierarchy | at most 100 ps | 83.9 ps across both levels at SS; port-register skew at the top 45.09 ps SS against 45.45 ps (sign-off) | flat timing script and sign-off, Sign-off from a clean checkout, sixth run (top run 19) | 1a05521 |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.291% VDD, 0.222% VSS; top 2.447% VDD, 2.438% VSS | Partition grid, clock leaves and repair passes (bank run 8); Sign-off from a clean checkout, sixth run (top run 19) | 1a05521 |
-| Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 24,778 logic cells at sign-off (buffers and ties aside), 32,416 routed with them | Partition grid, clock leaves and repair passes (bank run 8) | e283b75 |
-| Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,095 synthesized with `-nofsm`, 40,926 routed with tree and hold buffers | Sign-off from a clean checkout, sixth run (top run 19) | 1a05521 |
+| Plain channels | at most 12 um | 12 gaps, none plain and wider than 12 um (routed top) | channel script, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
+| Partition pins on top tracks | every pin | 2,288 of 2,288 (routed top) | pin track script, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
+| Clock insertion delay | at most 595 ps | 443.0 to 545.6 ps at SS across both levels (routed, extracted) | flat timing script, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
+| Skew across the hierarchy | at most 100 ps | 102.6 ps across both levels at SS; port-register skew at the top 45.59 ps SS against 45.45 ps (sign-off) | flat timing script and sign-off, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
+| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.267% VDD, 0.221% VSS; top 2.448% VDD, 2.439% VSS | Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
+| Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 24,778 logic cells at sign-off (buffers and ties aside), 32,377 routed with them | Sign-off from a clean checkout, seventh run | 9fc5341 |
+| Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,095 synthesized with `-nofsm`, 40,151 routed with tree and hold buffers | Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top draw 30 of 30, 18 of 20; partition draw 29 of 30, 20 of 20 | Mutant check of the testbench | 49d05fd |
 | Coverage | 90% of lines and branches | top 99.9% and 99.8%, partition 100% and 100% | `make mutants`, `make coverage-bank` | 37a834f |
-| Scan shift | every chain | 4 of 4 partition chains and 20 of 20 top chains on the final netlists | scan shift script, Sign-off from a clean checkout, sixth run (top run 19) | 1a05521 |
-| No control output unknown after reset | every control output | passes | four-state script, Sign-off from a clean checkout, sixth run (top run 19) | 1a05521 |
-| DRC and LVS | clean | both levels routed without a router marker; the sign-off's DRC deck (258 rules) and LVS pass at both levels | Partition grid, clock leaves and repair passes (bank run 8); Sign-off from a clean checkout, sixth run (top run 19) | 1a05521 |
+| Scan shift | every chain | 4 of 4 partition chains and 20 of 20 top chains on the final netlists | scan shift script, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
+| No control output unknown after reset | every control output | passes | four-state script, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
+| DRC and LVS | clean | both levels routed without a router marker; the sign-off's DRC deck (258 rules) and LVS pass at both levels | Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
 
 Each run is recorded under `runs/` with its title as given here, and the table of
 runs is there too. The SRAMs and register files have only a typical timing view, so
