@@ -689,7 +689,7 @@ placement, scan stitching, repair, clock tree and its repair, global and detaile
 routing, a timing repair on the routed database (partition only), and finishing,
 each from the previous stage's database. The chains are stitched by location.
 The repair on the routed database reads the extracted wires, resizes and buffers
-for slew (with a 10% margin), setup and hold, legalizes only the cells that it touched, and routes
+for slew, setup and hold, legalizes only the cells that it touched, and routes
 their nets again. It runs twice, each pass on wires extracted in a session of
 its own, because the nets that the first pass changes come out a few
 picoseconds slower once detail-routed than it had estimated. At the top's

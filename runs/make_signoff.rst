@@ -488,11 +488,21 @@ Leaf delay buffers in the partition
 
 The balancing step now upsizes the delay buffers that drive leaves with the same
 bar as the leaf buffers, and the bar is 50 ps in the tree's own SS estimate in
-place of 60 ps. The repair on the routed partition repairs slew with a 10%
-margin. Bank run 9 replayed the seventh run's placed partition with these
-changes: five delay buffers became BUFx12f, among them
-``clock_balance_1_1343539``, the driver of the failing leaf, and the five leaf
-buffers upsized before are the same. Its global route read +10.1 ps and +7.0 ps
-and its detailed route left no marker. The run was stopped during its first
-repair on the routed database, so the changes have neither a routed clock-slew
-figure nor a sign-off.
+place of 60 ps. Bank run 9 replayed the seventh run's placed partition with this
+change and with a 10% slew margin in the repair on the routed partition: five
+delay buffers became BUFx12f, among them ``clock_balance_1_1343539``, the driver
+of the failing leaf, and the five leaf buffers upsized before are the same. Its
+global route read +10.1 ps and +7.0 ps and its detailed route left no marker.
+The first repair on the routed database then inserted 9 slew buffers, and its
+route stopped on a pin left without access:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 9 buffers in 9 nets.
+   Repaired, extracted wires on unchanged nets: setup 0.1 ps, hold 6.1 ps, setup TNS 0.0 ps, slew misses 11
+   Repair: cells touched 238, threshold swaps in place 10, nets routed again 678
+   [ERROR DRT-1231] Pin u_line_state.dirty_bits\[798\]$_SDFFE_PP0P_/SI does not have access point
+
+The slew margin was taken out again, so the slew pin of the seventh run stays
+open. The upsized delay buffers have neither a routed clock-slew figure nor a
+sign-off yet.

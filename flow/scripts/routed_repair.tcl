@@ -55,9 +55,7 @@ global_route -start_incremental
 if {[llength $repair_free_ports]} {
   unset_case_analysis [get_ports $repair_free_ports]
 }
-# Keep a slew margin, since one SRAM write-data register read 0.326 ns against 0.32 ns once its net was routed
-# again in the seventh clean-checkout run
-repair_design -slew_margin 10
+repair_design
 foreach port $repair_free_ports {
   set_case_analysis 0 [get_ports $port]
 }

@@ -29,7 +29,7 @@ them is the next work.
   both levels, the testbench with its mutant and coverage checks, the constraints of
   both modes, and the top's DRC, LVS, IR drop, equivalence and RTL check.
 * Open: the partition's clock slew and slew in the seventh run (the flow has
-  been changed for both since, not yet through sign-off), the top's setup and
+  been changed for the clock slew since, not yet through sign-off), the top's setup and
   hold, clock slew and port-register skew, and flat setup, hold and skew (see
   `signoff/pending`).
 * The layout pictures are those of the fifth run and were not redrawn.
