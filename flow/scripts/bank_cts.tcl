@@ -27,6 +27,12 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "Clock gates resized to ICGx4 LVT: $swapped"
 
+# Mirror cells to shorten wires, before anything is timed
+# optimize_mirroring gave 12,980 or 12,981 mirrored cells from one database when it ran after the threaded
+# repair in the same session, and every later stage then differed. Run first in a session it repeats exactly.
+optimize_mirroring
+global_connect
+
 # Take the SRAM clock pins off the clock net while the tree is built
 # The builder gives macros a tree of their own, which reaches them well before the flops. They are hung on the
 # register tree's nearest leaf afterwards, so that they are clocked with the flops around their pins.

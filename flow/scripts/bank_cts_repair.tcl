@@ -14,7 +14,6 @@ puts [format "Before repair: setup %.1f ps, hold %.1f ps" \
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
-optimize_mirroring
 global_connect
 check_placement
 

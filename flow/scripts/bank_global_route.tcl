@@ -5,6 +5,12 @@ open_bank_routed_stage $bank_build/4_2_cts_repair.odb
 set reports $bank_build/reports
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG*}
 
+# Mirror cells to shorten wires, before anything is timed
+# optimize_mirroring gave 12,980 or 12,981 mirrored cells from one database when it ran after the threaded
+# repair in the same session, and every later stage then differed. Run first in a session it repeats exactly.
+optimize_mirroring
+global_connect
+
 # Route signals on M2 to M6, the clock on M4 to M6
 # M1 holds the rails and cell pins only. The lower layers keep a quarter of their tracks free for the
 # detailed router's pin access.

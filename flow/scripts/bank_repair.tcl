@@ -23,7 +23,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
-optimize_mirroring
 global_connect
 estimate_parasitics -placement
 

@@ -60,10 +60,14 @@ if {$balance_move_um > 0} {
     if {![string match clkbuf_* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
     set leaf 0
+    set feeds_delay 0
     foreach iterm [$net getITerms] {
       if {![string match clk* [[$iterm getInst] getName]]} { set leaf 1 }
+      if {[string match clock_* [[$iterm getInst] getName]]} { set feeds_delay 1 }
     }
-    if {!$leaf} continue
+
+    # Leave a buffer that feeds delay buffers of the alignment step where it is, since it is a branch
+    if {!$leaf || $feeds_delay} continue
     lassign [$inst getLocation] driver_x driver_y
     lassign [clock_load_centre $net] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $balance_move_um * $dbu} {
@@ -139,6 +143,20 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     lassign [$driver getLocation] x y
     if {$balance_at_loads && [llength [clock_load_centre $net]]} {
       lassign [clock_load_centre $net] x y
+    }
+
+    # Place a buffer that takes only the early registers at their centre
+    # Beside the driver, one such buffer reached its register over 125 um of wire, at 104 ps of slew at TT.
+    if {$balance_split_leaves && [llength $early_pins] < $loads} {
+      set sum_x 0
+      set sum_y 0
+      foreach pin $early_pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+        incr sum_x $pin_x
+        incr sum_y $pin_y
+      }
+      set x [expr {$sum_x / [llength $early_pins]}]
+      set y [expr {$sum_y / [llength $early_pins]}]
     }
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set names [list -buffer_name clock_balance_${round}_$balance_added -net_name clock_balance_${round}_$balance_added]

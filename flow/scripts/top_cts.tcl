@@ -9,6 +9,12 @@ set reports $top_build/reports
 file mkdir $reports
 set_wire_rc -clock -layer M5
 
+# Mirror cells to shorten wires, before anything is timed
+# optimize_mirroring gave 12,980 or 12,981 mirrored cells from one database when it ran after the threaded
+# repair in the same session, and every later stage then differed. Run first in a session it repeats exactly.
+optimize_mirroring
+global_connect
+
 # Strengthen the clock gates
 # Synthesis leaves ICGx1 in RVT, which is slow to drive the first buffer of a gated tree at SS.
 set icg_master [$db findMaster ICGx4_ASAP7_75t_L]
@@ -503,14 +509,15 @@ global_connect
 
 # Delay the early leaves of the top's registers to within 15 ps below the median of their arrivals
 # A higher target moved the mean, and with it every port budget, later than the clock gates, whose enables
-# from the ports then missed setup by up to 450 ps.
+# from the ports then missed setup by up to 450 ps. A leaf buffer more than 25 um from its registers is moved to
+# them first, because one of the fill sender's, 64 um away, gave them 70 ps of clock slew at TT once routed.
 set balance_clock core_clk
 set balance_window_ps 15
 set balance_percentile 50
 set balance_rounds 6
 set balance_cell BUFx4_ASAP7_75t_L
 set balance_at_loads 0
-set balance_move_um 0
+set balance_move_um 25
 set balance_leaf_slew_ps 0
 set balance_leaf_cell ""
 set balance_split_leaves 1
@@ -554,13 +561,18 @@ set bank_mean [expr {[bank_pin_mean] + $bank_insertion}]
 puts [format "Mean clock arrival: top registers %.1f ps (latest %.1f ps), partition registers %.1f ps" \
   $top_mean $top_latest $bank_mean]
 
-# Delay the top branch by buffers beside the root until its registers match the partitions'
-# A buffer adds about 22 ps. The chain stops 40 ps short of the 595 ps insertion limit, which leaves room for
-# the routed clock wires.
+# Delay the top branch by buffers beside the root while that brings its registers nearer the partitions'
+# A buffer adds about 33 ps, so the chain grows only while the partitions lead by more than half of that. It also
+# stops before the latest register passes the 595 ps insertion limit. The placement estimate reads the trunk slow,
+# by 38 ps against extraction in top run 21 (the clock pin's wire and the two trunk buffers), where the latest
+# register read 590 ps here and 534 ps flat. The guard takes that much off the estimate.
 set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
 set chain 0
 set insertion_limit_ps 595.0
-while {$bank_mean - $top_mean > 12.0 && $top_latest + 40.0 <= $insertion_limit_ps && $chain < 12} {
+set chain_step_ps 33.0
+set trunk_estimate_excess_ps 38.0
+while {$bank_mean - $top_mean > $chain_step_ps / 2 &&
+  $top_latest - $trunk_estimate_excess_ps + $chain_step_ps <= $insertion_limit_ps && $chain < 12} {
   set inst [odb::dbInst_create $block $chain_master clock_top_delay_$chain]
   $inst setLocation [expr {round(($centre_x + 2.0) * $dbu)}] [expr {round(($centre_y - 1.0) * $dbu)}]
   $inst setPlacementStatus PLACED

@@ -91,7 +91,6 @@ global_connect
 # of 15 ps added 4,429 buffers here against 2,873 at 10 ps, since 1,100 endpoints sit between the two.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
-optimize_mirroring
 global_connect
 check_placement
 

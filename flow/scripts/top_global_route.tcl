@@ -5,6 +5,12 @@ open_top_routed_stage $top_build/4_2_cts_repair.odb
 set reports $top_build/reports
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG*}
 
+# Mirror cells to shorten wires, before anything is timed
+# optimize_mirroring gave 12,980 or 12,981 mirrored cells from one database when it ran after the threaded
+# repair in the same session, and every later stage then differed. Run first in a session it repeats exactly.
+optimize_mirroring
+global_connect
+
 # Route signals on M2 to M7, the clock on M4 to M7
 # M1 holds the rails and cell pins only. With 0.3 on M2 and M3 the detailed router's first pass took an hour
 # on six threads and left 18,225 markers, most of them end-of-line keep-outs and shorts on M2 beside cell

@@ -29,7 +29,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_crit_vt_swap
 detailed_placement
-optimize_mirroring
 global_connect
 estimate_parasitics -placement
 
