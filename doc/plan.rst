@@ -600,11 +600,16 @@ delayed to just below the target, and a clock gate that the tree builder reached
 through long-wire buffers is hung on the nearest leaf. The balancing step of
 the partition then runs at the top with the median as its target, and there it
 delays only a leaf's early registers, because a leaf can also carry late
-registers and clock gates. Delay buffers are then
-added at the branch's start until the mean arrival at the top's registers matches
-that of the partitions' registers (the arrival at the partition clock pin plus
-the insertion delay in the partition's slow view), but never closer than 40 ps
-to the 595 ps limit. After the setup repair that follows the tree, a clock gate
+registers and clock gates. Such a delay buffer is placed at the centre of the
+registers that it drives, since one placed beside its leaf's driver reached its
+register over 125 um of wire (104 ps of clock slew at TT in top run 21). A leaf
+buffer more than 25 um from its registers is moved to them first, as in the
+partition. Delay buffers of about 33 ps each are then added at the branch's
+start while that brings the mean arrival at the top's registers nearer that of
+the partitions' registers (the arrival at the partition clock pin plus the
+insertion delay in the partition's slow view), and while the latest register
+stays under the 595 ps limit. The tree's placement estimate reads the trunk about
+38 ps slower than extraction (top run 21), and the guard takes that much off. After the setup repair that follows the tree, a clock gate
 whose enable still misses setup gets a buffer at its clock input, in up to two
 rounds, while its latest register stays below the 90th percentile of the top's
 register arrivals. A gate is clocked about 80 ps ahead of its own registers, which
@@ -692,7 +697,15 @@ The repair on the routed database reads the extracted wires, resizes and buffers
 for slew, setup and hold, legalizes only the cells that it touched, and routes
 their nets again. It runs twice, each pass on wires extracted in a session of
 its own, because the nets that the first pass changes come out a few
-picoseconds slower once detail-routed than it had estimated. At the top's
+picoseconds slower once detail-routed than it had estimated. It swaps threshold
+flavours first, which keeps every wire, and routes again only when another move
+or a hold buffer was needed, because that route can stop on a pin without an
+access point (DRT-1231). The wires of such a pin's cell are then taken off as
+well and the route is run again, up to three attempts. Hold is repaired there
+only where it fails. Cells
+are mirrored for wire length (``optimize_mirroring``) at the start of the stage
+after each repair, before anything is timed, because after a threaded repair in
+the same session it gave different results from one database. At the top's
 global route, slew and capacitance are repaired once more after the setup and
 hold repairs, with a 35% margin, because those repairs leave pins over the
 limit and the detailed route read the slew of long nets up to 45% above the

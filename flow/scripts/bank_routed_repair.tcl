@@ -23,14 +23,16 @@ if {$::env(REPAIR_STEP) eq "extract"} {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG*}
 
 # Repair with the detailed router's settings of the partition
-# The hold margin keeps the 4 to 6 ps by which flat timing reads hold inside a block worse than alone.
+# Hold is repaired here only where it fails, because every hold buffer needs a route, and in bank run 10 that
+# route stopped on DRT-1231 at three different scan-enable pins in three attempts. The margin for flat timing
+# is given at the tree and global route stages.
 set repair_spef $repair_input.spef
 set repair_reports $bank_build/reports
 set repair_label $repair_pass
 set repair_signal_layers M2-M6
 set repair_clock_layers M4-M6
 set repair_layer_adjustments {M2-M3 0.3 M4-M6 0.15}
-set repair_hold_margin_ps 6
+set repair_hold_margin_ps 0
 set repair_passes 10
 set repair_free_ports {}
 source $project_root/flow/scripts/routed_repair.tcl

@@ -59,6 +59,10 @@ repair_design
 foreach port $repair_free_ports {
   set_case_analysis 0 [get_ports $port]
 }
+
+# Swap threshold flavours first, since a swap keeps the cell's footprint and wires, then repair what is left
+# Every other move changes nets that the router must route again, and that route can stop on DRT-1231.
+repair_timing -setup -sequence vt_swap -skip_last_gasp -max_passes $repair_passes
 repair_timing -setup -skip_last_gasp -max_passes $repair_passes
 repair_timing -hold -hold_margin $repair_hold_margin_ps -max_buffer_percent 5
 set repair_result [repair_figures "Repaired, extracted wires on unchanged nets"]
@@ -92,9 +96,9 @@ foreach inst $locked {
 }
 global_connect
 
-# Take the wires off every net of a touched cell, so that they are routed again to the new pins
-set rerouted {}
-foreach inst $touched {
+# Take the wires off the signal nets of a cell, so that they are routed again to its pins
+proc unroute_cell {inst rerouted_name} {
+  upvar $rerouted_name rerouted
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -106,17 +110,47 @@ foreach inst $touched {
     }
   }
 }
+
+# Route every touched cell's nets again
+set rerouted {}
+foreach inst $touched {
+  unroute_cell $inst rerouted
+}
 set summary [format "cells touched %d, threshold swaps in place %d, nets routed again %d" [llength $touched] $swapped \
   [dict size $rerouted]]
 puts "Repair: $summary"
 puts $timing $summary
 global_route -end_incremental
 
-# Route the changed nets
-detailed_route -output_drc $repair_reports/routed_repair_drc_$repair_label.rpt -droute_end_iter 64 -verbose 1
-set report [open $repair_reports/routed_repair_drc_$repair_label.rpt]
-set repair_markers [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
+# Route the changed nets, if any, and again with the nets of any pin left without access
+# The router can stop on DRT-1231 at a pin of a cell that the repair did not touch (the scan enable of
+# req_data_in[36] in bank run 10). Taking that cell's wires off as well makes it find access on the next attempt.
+set repair_markers 0
+if {[dict size $rerouted] > 0} {
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $repair_reports/routed_repair_route_${repair_label}_$attempt.log
+    if {![catch {tee -file $route_log {detailed_route -output_drc $repair_reports/routed_repair_drc_$repair_label.rpt \
+      -droute_end_iter 64 -verbose 1}} message]} break
+    set log [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$attempt >= 3 || ![llength $pins]} { error "detailed route of the repair, attempt $attempt: $message" }
+    foreach {line pin} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+      }
+      if {$inst eq "NULL"} { error "DRT-1231 names $pin, which is not a cell of the block" }
+      unroute_cell $inst rerouted
+      puts "Route attempt $attempt: no access to $pin, its nets routed again"
+    }
+  }
+  set report [open $repair_reports/routed_repair_drc_$repair_label.rpt]
+  set repair_markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+} else {
+  puts "Repair: no net changed, the route is kept"
+}
 check_antennas
 
 puts $timing "markers $repair_markers"
