@@ -34,7 +34,8 @@ BANK_CTS_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_cts.tcl $(BANK_SCRIPTS)/cl
 BANK_CTS_REPAIR_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_cts_repair.tcl
 BANK_GLOBAL_ROUTE_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_global_route.tcl
 BANK_DETAIL_ROUTE_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_detail_route.tcl
-BANK_ROUTED_REPAIR_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_routed_repair.tcl $(BANK_SCRIPTS)/routed_repair.tcl
+BANK_ROUTED_REPAIR_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_routed_repair.tcl $(BANK_SCRIPTS)/routed_repair.tcl \
+  $(BANK_SCRIPTS)/apply_swaps.tcl
 BANK_FINISH_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_finish.tcl
 BANK_GDS_INPUTS := $(BANK_SCRIPTS)/stream_gds.sh
 BANK_VIEWS_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_views.tcl

@@ -100,6 +100,8 @@ top run 20 (gated leaves, gate delays)  global route    -127.0    -554      +2.7
 top run 20, hold margin 5 (trial)       global route    -125.3    n/a       +2.7    0         n/a    n/a             Top clock gates and wide leaves
 make signoff, clean clone (9fc5341)     sign-off        -37.2     -759      -5.6    0         0      6,127           Sign-off from a clean checkout
 bank run 9 trial (leaf delay buffers)   routed repair   n/a       n/a       n/a     0         0      n/a             Sign-off from a clean checkout
+bank run 10 (mirroring, swaps first)    routed repair   +1.3      0         +1.1    0         0      n/a             Repeatable partition build
+top run 22 (tree stage trials)          clock tree      -153.1    n/a       -92.0   n/a       n/a    n/a             Repeatable partition build
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The two routed-repair trials of top runs 15 and 19 give the repair's own estimate

@@ -35,10 +35,11 @@ set repair_layer_adjustments {M2-M3 0.3 M4-M6 0.15}
 set repair_hold_margin_ps 0
 set repair_passes 10
 set repair_free_ports {}
+set repair_output $bank_build/5_3_routed_repair_$repair_pass.odb
+set repair_database $repair_input.odb
 source $project_root/flow/scripts/routed_repair.tcl
 if {$repair_markers > 0} {
   error "the repair's route left $repair_markers markers, see routed_repair_drc_$repair_label.rpt"
 }
 
-write_db $bank_build/5_3_routed_repair_$repair_pass.odb
 bank_status "routed timing repaired in pass $repair_pass, [lindex [split $repair_result :] 1]"

@@ -3,11 +3,12 @@
 # The level's stage script opens the routed database at both corners and sets: repair_spef (its extracted
 # wires), repair_reports, repair_label (the reports' suffix), repair_signal_layers, repair_clock_layers,
 # repair_layer_adjustments (the global router's, as layer and value pairs), repair_hold_margin_ps,
-# repair_passes and repair_free_ports (inputs whose case analysis repair_design lifts). The repair resizes and
-# buffers with the extracted wires, legalizes only the cells that it touched, and routes their nets again.
+# repair_passes, repair_free_ports (inputs whose case analysis repair_design lifts), repair_database (the routed
+# database that the session opened) and repair_output. The repair resizes and buffers with the extracted wires,
+# legalizes only the cells that it touched, routes their nets again and writes repair_output.
 foreach variable {repair_spef repair_reports repair_label repair_signal_layers repair_clock_layers repair_layer_adjustments
   repair_hold_margin_ps
-  repair_passes repair_free_ports} {
+  repair_passes repair_free_ports repair_database repair_output} {
   if {![info exists $variable]} { error "routed_repair.tcl needs $variable" }
 }
 set block [ord::get_db_block]
@@ -148,10 +149,27 @@ if {[dict size $rerouted] > 0} {
   set report [open $repair_reports/routed_repair_drc_$repair_label.rpt]
   set repair_markers [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
+  check_antennas
+  write_db $repair_output
 } else {
+
+  # Apply threshold swaps alone to the routed database in a fresh session
+  # A swap made here, with the global router following the database, took the wires off 31 nets in bank run 10.
+  set swap_list $repair_reports/routed_repair_swaps_$repair_label.txt
+  set channel [open $swap_list w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      puts $channel [list $name [[$inst getMaster] getName]]
+    }
+  }
+  close $channel
+  set ::env(SWAP_INPUT) $repair_database
+  set ::env(SWAP_LIST) $swap_list
+  set ::env(SWAP_OUTPUT) $repair_output
+  puts [exec openroad -no_init -exit [file dirname [info script]]/apply_swaps.tcl 2>@1]
   puts "Repair: no net changed, the route is kept"
 }
-check_antennas
 
 puts $timing "markers $repair_markers"
 close $timing
