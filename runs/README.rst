@@ -102,6 +102,7 @@ make signoff, clean clone (9fc5341)     sign-off        -37.2     -759      -5.6
 bank run 9 trial (leaf delay buffers)   routed repair   n/a       n/a       n/a     0         0      n/a             Sign-off from a clean checkout
 bank run 10 (mirroring, swaps first)    routed repair   +1.3      0         +1.1    0         0      n/a             Repeatable partition build
 top run 22 (tree stage trials)          clock tree      -153.1    n/a       -92.0   n/a       n/a    n/a             Repeatable partition build
+bank run 11 (leaf sizes to BUFx24)      routed repair   -31.9     -920      +0.3    0         n/a    n/a             Repeatable partition build
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The two routed-repair trials of top runs 15 and 19 give the repair's own estimate

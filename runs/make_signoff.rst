@@ -506,3 +506,33 @@ route stopped on a pin left without access:
 The slew margin was taken out again, so the slew pin of the seventh run stays
 open. The upsized delay buffers have neither a routed clock-slew figure nor a
 sign-off yet.
+
+Eighth run
+----------
+
+``make signoff`` (THREADS=6) was started in a fresh clone of commit 6e19755,
+with an empty build folder and an empty HOME, at 20:51. During the partition's
+detailed route the clone was moved to commit d5a8eb0, which changes only the
+repair on the routed partition and the records, so every stage before that
+repair ran with the same inputs as a clean run of d5a8eb0 (Repeatable partition
+build). The run ended at about 00:25.
+
+============================  ==============================================
+Check                         Result
+============================  ==============================================
+Partition sign-off            FAIL: clock slew 72.5 ps at TT on 6 pins (a leaf
+                              with an SRAM clock pin), and the electrical row
+                              of the pending list had nothing left under it;
+                              setup +1.3 ps, hold +1.1 ps at FF, slew passes
+Top sign-off                  OPEN: setup -96.3 ps on 600 endpoints, hold
+                              -13.6 ps at FF on 42, clock slew 102.8 ps at TT
+                              on 1 pin, port-register skew 50.4 ps at SS
+Flat timing                   FAIL: setup -135 ps, hold -35 ps, insertion
+                              635.3 ps, skew 160.6 ps
+Other project checks          PASS
+============================  ==============================================
+
+The partition's netlist was the same as that of bank run 10, built beside it.
+The top came out worse than in the seventh run. Its global route read -42.1 ps,
+and the setup repair there started from -145 ps after the slew repair and its
+incremental route, which was not traced.

@@ -101,6 +101,25 @@ from 531.4 to 534.9 ps, so the window stays at 15 ps. The flat skew is therefore
 still expected near its limit, since the west test port's registers arrive about
 14 ps before the partitions' earliest once routed.
 
+Clock slew of a leaf with an SRAM
+---------------------------------
+
+The partition of the eighth clean-checkout run (the same netlist as bank run 10)
+read 72.5 ps of clock slew at TT on 6 of 5,895 register clock pins (worst
+``u_line_state.valid_bits[100]``). Their leaf carries the clock pin of
+``g_way[3].u_data_sram`` (25 fF) and 20 registers, 41 fF in all, driven by a
+delay buffer of the balancing step that was already upsized to BUFx12f. The
+tree stage's own estimate read 59.3 ps there, over its 50 ps bar, but BUFx12f
+was the largest size that the step used.
+
+Bank run 11 let the step go on to BUFx16f and BUFx24 while a leaf stays over the
+bar (31 leaf buffers and 15 delay buffers resized in all). Its detailed route
+then read -31.9 ps and one slew miss, so its routed repair had to move cells,
+and its route stopped on DRT-1231 again (``u_line_state.valid_bits[900]``, scan
+enable). The change was not kept, and the clock slew stays open.
+
+The figures of the runs in this record:
+
 ==========================================  ==================  ==================
 Figure                                      Before              After
 ==========================================  ==================  ==================

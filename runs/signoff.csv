@@ -5,34 +5,34 @@ hiz_bank,bench_test_latency_cycles,9
 hiz_bank,bench_test_latency_spread,0
 hiz_bank,bench_test_miss_rate,0.0121
 hiz_bank,bench_updates_per_cycle,0.5001
-hiz_bank,cell_area_um2,4880.71
+hiz_bank,cell_area_um2,4961.27
 hiz_bank,core_area_um2,15956.4
 hiz_bank,die_area_um2,16513.4
 hiz_bank,excepted_endpoints,0
 hiz_bank,exceptions,4
-hiz_bank,hold_slack_ns,0.006308
+hiz_bank,hold_slack_ns,0.001075
 hiz_bank,period_ns,0.909
-hiz_bank,power_mw,41.0711
-hiz_bank,setup_slack_ns,0.000966
+hiz_bank,power_mw,41.7223
+hiz_bank,setup_slack_ns,0.001298
 hiz_bank,synth_cells,27270
 hiz_bank,timed_endpoints,25324
-hiz_bank,wire_length_um,267331
+hiz_bank,wire_length_um,271685
 hiz_cache,bench_cycles,8409
 hiz_cache,bench_quad_tests_per_cycle,2
 hiz_cache,bench_test_latency_cycles,9
 hiz_cache,bench_test_latency_spread,0
 hiz_cache,bench_test_miss_rate,0.0121
 hiz_cache,bench_updates_per_cycle,0.5001
-hiz_cache,cell_area_um2,6126.91
+hiz_cache,cell_area_um2,6104.3
 hiz_cache,core_area_um2,89962.3
 hiz_cache,die_area_um2,92134.6
 hiz_cache,excepted_endpoints,290
 hiz_cache,exceptions,15
-hiz_cache,hold_slack_ns,-0.005571
+hiz_cache,hold_slack_ns,-0.013626
 hiz_cache,max_delays_ns,0.909
 hiz_cache,period_ns,0.909
-hiz_cache,power_mw,202.895
-hiz_cache,setup_slack_ns,-0.037194
+hiz_cache,power_mw,205.471
+hiz_cache,setup_slack_ns,-0.096265
 hiz_cache,synth_cells,32095
-hiz_cache,timed_endpoints,33306
-hiz_cache,wire_length_um,570434
+hiz_cache,timed_endpoints,33304
+hiz_cache,wire_length_um,568683

@@ -10,6 +10,8 @@ tag SRAM and four data SRAMs.
 
 ![Top level, routed](runs/pictures/hiz_cache_routed.png)
 
+The latest build is the eighth run of `make signoff` ("Sign-off from a clean checkout", eighth run): partition SIGNOFF FAIL on clock slew (72.5 ps at TT on 6 pins) with setup and slew passing, top SIGNOFF OPEN on setup (-96.3 ps), hold, clock slew and port skew, flat timing FAIL. The paragraph below describes the seventh run.
+
 The RTL is frozen. Both levels are routed to GDS and have been through full
 sign-off runs in both modes. The latest build is the seventh clean-checkout run of
 `make signoff` (commit 9fc5341, "Sign-off from a clean checkout", seventh run,
