@@ -148,6 +148,7 @@ module hiz_cache (
   logic [31:0] write_data;
   logic write_ready;
   logic write_applied;
+  logic write_withdraw;
   logic stop;
   logic busy;
   logic [1:0] depth_func;
@@ -491,6 +492,7 @@ module hiz_cache (
     .write_data(write_data),
     .write_ready(write_ready),
     .write_applied(write_applied),
+    .write_withdraw(write_withdraw),
     .busy(busy),
     .depth_func(depth_func),
     .base_addr(base_addr),
@@ -514,6 +516,7 @@ module hiz_cache (
     .write_data(write_data),
     .write_ready(write_ready),
     .write_applied(write_applied),
+    .write_withdraw(write_withdraw),
     .ports_idle(test_idle == 2'b11 && update_idle),
     .crossbar_idle(crossbar_idle),
     .memory_idle(memory_idle),

@@ -20,6 +20,7 @@ module hiz_config_core (
   output logic [31:0] write_data,
   input  logic write_ready,
   input  logic write_applied,
+  output logic write_withdraw,
   input  logic busy,
   input  logic [1:0] depth_func,
   input  logic [hiz_pkg::AXI_ADDR_W-1:12] base_addr,
@@ -139,6 +140,10 @@ module hiz_config_core (
   end
 
   assign write_valid = state == EXECUTE && quiet_write && fabric_running;
+
+  // Withdraw a write that still waits for its quiet point when the fabric side is reset, because
+  // the abandoned transfer must never be executed.
+  assign write_withdraw = state == APPLY && !fabric_running;
   assign write_index = index;
   assign write_data = wdata;
 

@@ -12,6 +12,7 @@ module hiz_config_quiet (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic write_ready,
   output logic write_applied,
+  input  logic write_withdraw,
 
   // activity
   input  logic ports_idle,
@@ -106,7 +107,11 @@ module hiz_config_quiet (
           end
         end
         DRAIN: begin
-          if (settled) begin
+          if (write_withdraw) begin
+            stop <= 1'b0;
+            busy <= 1'b0;
+            state <= RUN;
+          end else if (settled) begin
             write_applied <= 1'b1;
             case (pending_index)
               REG_CTRL: depth_func <= pending_low[1:0];

@@ -141,8 +141,11 @@ module hiz_miss_tracker
   // Hold a bank's misses while its eviction queue holds a victim. An eviction reaches the
   // search in one edge from its queue, so every victim sent before a miss is searchable
   // by the time that miss is looked up.
-  assign lookup_ready = !lookup_valid || free_exists;
   assign eligible = queue_valid & evict_queue_empty;
+
+  // Take a matching miss even when every entry is busy. Held until an entry frees, it
+  // would no longer match once its line's entry had closed, and would read the line again.
+  assign lookup_ready = !lookup_valid || merge || free_exists;
 
   always_comb begin
     grant_valid = 1'b0;
