@@ -119,7 +119,10 @@ Depth function    cull when               accept when
 Cull is checked first. A primitive with ``pmin > pmax`` is taken as given and
 gets whatever the table yields. A tile whose state is unknown, and every tile of
 a quad that is not in the cache when the test reads it, is ambiguous. A clear
-mask bit gives ``not tested`` whether or not the line is cached.
+mask bit gives ``not tested`` whether or not the line is cached. A test or
+update with mask 0 is handled like any other: the test looks up its line, counts
+as a hit or a miss and requests a fill on a miss, and the update fetches its line
+and makes it dirty.
 
 Merge rule
 ----------
@@ -152,7 +155,7 @@ fabric_clk       in     1       fabric clock, 550 MHz, asynchronous
 core_rst_n       in     1       core domain reset, active low, asynchronous
 fabric_rst_n     in     1       fabric domain reset, active low, asynchronous
 scan_en          in     1       scan shift enable
-test_mode        in     1       test mode: resets bypassed, clock gates open
+test_mode        in     1       test mode: reset synchronizers bypassed    
 scan_in          in     20      scan chain inputs
 scan_out         out    20      scan chain outputs
 ===============  =====  ======  ============================================
@@ -261,11 +264,12 @@ data may return in any order. A write's address and data are issued together,
 and at most one write of each AWID is outstanding, so two writes of one line are
 always ordered. A read may pass a write. The cache never reads a line whose
 write has not been acknowledged, because such a line is served from the eviction
-buffer. ``axi_rready`` and ``axi_bready`` are high whenever the core domain is out
-of reset, and low while it is in reset.
+buffer. ``axi_rready`` and ``axi_bready`` are low during reset and rise in the
+second cycle after reset ends.
 
 An R beat with ``rresp`` other than OKAY installs the line with every tile in
-state ``00``, ``zmin`` 0 and ``zmax`` 7FFF. It sets ``STATUS.RD_ERR``, loads
+state ``00``, ``zmin`` 0 and ``zmax`` 7FFF. The line is installed clean, unless
+an update waits for it. It sets ``STATUS.RD_ERR``, loads
 ``ERR_ADDR`` and counts in ``RD_ERRORS``. A B beat with ``bresp`` other than
 OKAY sets ``STATUS.WR_ERR``, loads ``ERR_ADDR`` and counts in ``WR_ERRORS``. The
 line it wrote is not written again.
@@ -291,10 +295,15 @@ ahb_hreadyout    out    1
 ahb_hresp        out    1       1: ERROR
 ===============  =====  ======  ============================================
 
-Each transfer waits for a four-phase handshake with the core domain, so a
-transfer takes about ten fabric cycles. A transfer with ``hsize`` other than 2,
-an address that no register has, or any transfer while the core domain is in
-reset, gets the two-cycle ERROR response. Reads of write-only bits return 0.
+Each transfer waits for a four-phase handshake with the core domain. With both
+clocks at their rated frequencies, a transfer that waits for no quiet point ends
+at most eight fabric cycles after its address phase. A transfer with ``hsize``
+other than 2, an address that no register has, or any transfer while the core
+domain is in reset, gets the two-cycle ERROR response. The core domain's reset is
+seen through a synchronizer, so a transfer whose address phase ends within five
+fabric cycles after ``core_rst_n`` is released can also get ERROR. Reads of
+write-only bits return 0. A write to a read-only register gets OKAY and changes
+nothing.
 
 Registers
 ---------
@@ -323,7 +332,14 @@ Offset      Name              Access  Reset       Fields
 0x040       PROTOCOL_ERRORS   R       0           responses with an unknown ID
 ==========  ================  ======  ==========  =================================
 
-The base address is aligned to 4 KB. Counters wrap at 2\ :sup:`32`. Writing 1
+Bits that the table does not list read 0, and writes to them are ignored. The
+base address is aligned to 4 KB. Counters wrap at 2\ :sup:`32`. TESTS and
+UPDATES count at acceptance, HITS and MISSES when the bank returns the result,
+FILLS when a fill is sent to a bank, EVICTIONS when the write address is accepted
+on AW, RD_ERRORS and WR_ERRORS when the R or B beat is taken, and
+PROTOCOL_ERRORS when the beat with the unknown ID is taken. A read includes every
+event counted before its address phase ends, and none counted after its data
+phase ends. Writing 1
 to ``STATUS.RD_ERR`` or ``STATUS.WR_ERR`` clears it; ``ERR_ADDR`` keeps its
 value.
 
@@ -404,7 +420,11 @@ Core reset:
   accepted tests are not delivered.
 * ``req_ready`` and ``upd_ready`` are low during reset and rise in the first cycle
   after reset ends. A request offered in that cycle is accepted.
-* AXI valids are low and ``axi_rready`` and ``axi_bready`` are low during reset.
+* When ``core_rst_n`` is asserted, ``req_ready`` and ``upd_ready`` fall at once,
+  and ``rsp_valid`` and the AXI valids and readies take their reset values at the
+  next rising edge of ``core_clk``.
+* AXI valids are low during reset. ``axi_rready`` and ``axi_bready`` are low during
+  reset and rise in the second cycle after reset ends.
   The interconnect port must be reset with ``core_rst_n``, so that no response to
   a transfer from before the reset arrives after it.
 * Registers and counters return to their reset values.
