@@ -52,9 +52,10 @@ model:
 check-floorplan-bank: $(BANK_BUILD)/3_3_place.odb
 	LEVEL=hiz_bank ODB=$(BANK_BUILD)/3_3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
-# Show that the check fails on a partition with a misoriented SRAM
+# Show that the check fails on a partition with a misoriented SRAM and on one with a wider die
 test-check-floorplan-bank: $(BANK_BUILD)/3_3_place.odb
 	BANK_BUILD=$(BANK_BUILD) bash tests/cases/check_floorplan_bank_orientation.sh
+	BANK_BUILD=$(BANK_BUILD) bash tests/cases/check_floorplan_bank_outline.sh
 
 # Show that the stage checks stop on an unmatched constraint, an unclocked register, overlapping macros and an unconnected supply
 test-placed-checks: $(BANK_BUILD)/3_3_place.odb

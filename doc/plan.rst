@@ -619,9 +619,13 @@ gate behind the west test port missed setup by 54 ps at sign-off.
 The target is at most 595 ps of insertion delay to any flop or macro and 100 ps of
 skew across both levels. The top tree is balanced against the partition's
 insertion delay, read from its timing view. Of the skew, 50 ps is given to the
-partition and 50 ps to the top's balance. The partition is closed with 10 ps of
-extra hold margin, because hold inside a block comes out a few picoseconds worse
-in flat timing. The measured figures of both levels' clock trees are in section
+partition and 50 ps to the top's balance. Hold inside a block comes out a few
+picoseconds worse in flat timing, so the partition is repaired with 15 ps of
+hold margin after the tree and at global route. The repair on the routed
+partition, which writes the hand-off views, repairs hold only where it fails,
+because each hold buffer there needs a new detailed route. The hand-off views
+therefore hold 0 ps of margin, and the figure that sign-off reads is in section
+Figures from runs. The measured figures of both levels' clock trees are in section
 Figures from runs.
 
 Power

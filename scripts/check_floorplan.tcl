@@ -38,6 +38,21 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macros] macros, [llength $cells] standard cells"
 
+# Outline
+# Die and core must be the sizes frozen with the RTL.
+if {$level eq "hiz_bank"} {
+  set frozen {149.904 110.160 147.744 108.000}
+} else {
+  set frozen {345.384 266.760 342.792 262.440}
+}
+set measured [list [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+set outline_matches 1
+foreach have $measured want $frozen {
+  if {abs($have - $want) > 0.0005} { set outline_matches 0 }
+}
+report outline $outline_matches [format "die %.3f x %.3f um, core %.3f x %.3f um (frozen: die %.3f x %.3f, core %.3f x %.3f)" \
+  {*}$measured {*}$frozen]
+
 # Utilization
 # The floorplan records the starting utilization, standard-cell area with scan over the core less the macros and
 # their keep-outs. The placed figure, over the free rows and without the cells that repair added, follows it.

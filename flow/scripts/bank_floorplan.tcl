@@ -80,20 +80,21 @@ set channel_cells [expr {$channel_register_area * $cell_area / $register_area / 
 set channel_width [expr {ceil(($channel_cells / 0.6 / $data_height + 2 * ($halo + $hold_strip)) / 0.432) * 0.432}]
 puts [format "Pin channels: %.1f um2 of cells each, %.3f um wide" $channel_cells $channel_width]
 
-# Size the core from the starting utilization
-# Height comes in steps of 2.16 um, an even number of rows and a whole number of M4 tracks, and width in steps
-# of 0.432 um, whole sites and M5 tracks, so that every mirrored copy lands on the top's rows and tracks.
-# The core is at least as tall as the SRAM row plus a 10.8 um band for the port registers above it, and at
-# least as wide as the row with its two pin channels and a 10.8 um region east of the tag SRAM.
-set utilization 0.54
-set aspect 1.4
+# Take the core frozen with the RTL
+# The core was sized at the freeze for a 54% starting utilization, in steps of 2.16 um in height (an even number of
+# rows and a whole number of M4 tracks) and 0.432 um in width (whole sites and M5 tracks), so that every mirrored
+# copy lands on the top's rows and tracks. It must hold the SRAM row with a 10.8 um band for the port registers
+# above it, and the row with its two pin channels and a 10.8 um region east of the tag SRAM.
+set core_width 147.744
+set core_height 108.000
 set margin 1.08
 set sram_y 2.16
-set core_target [expr {$keepout_area + $cell_area / $utilization}]
 set least_height [expr {$sram_y - $margin + $data_height + $halo + 10.8}]
 set least_width [expr {5 * $sram_width + 2 * $channel_width + 4 * $halo + $halo + 10.8}]
-set core_height [expr {ceil(max(sqrt($core_target / $aspect), $least_height) / 2.16) * 2.16}]
-set core_width [expr {ceil(max($core_target / $core_height, $least_width) / 0.432) * 0.432}]
+if {$least_width > $core_width || $least_height > $core_height} {
+  error [format "the SRAM row and its channels need %.3f x %.3f um, more than the frozen core of %.3f x %.3f um" \
+    $least_width $least_height $core_width $core_height]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set free_area [expr {$core_width * $core_height - $keepout_area}]

@@ -87,7 +87,7 @@ global_connect
 
 # Repair hold at both corners
 # The hold margin covers the 4 to 6 ps that flat timing reads worse than a block alone, and part of the change
-# that global-route parasitics bring. The repair at global route takes the endpoints left under 5 ps. A margin
+# that global-route parasitics bring. The repair at global route takes the endpoints left under 8 ps. A margin
 # of 15 ps added 4,429 buffers here against 2,873 at 10 ps, since 1,100 endpoints sit between the two.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement

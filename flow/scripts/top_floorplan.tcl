@@ -171,6 +171,16 @@ set die_width [expr {($east_x + [$bank_master getWidth]) / double($dbu) + $margi
 set die_height [expr {($north_y + [$bank_master getHeight]) / double($dbu) + $margin_y}]
 set horizontal_arm [expr {($north_y - $south_y) / double($dbu) - $bank_height}]
 set vertical_arm [expr {($east_x - $west_x) / double($dbu) - $bank_width}]
+
+# Stop when the outline is not the one frozen with the RTL
+set core_width [expr {$die_width - $margin_x - $west_x / double($dbu)}]
+set core_height [expr {$die_height - $margin_y - $south_y / double($dbu)}]
+foreach {name have want} [list "die width" $die_width 345.384 "die height" $die_height 266.760 \
+    "core width" $core_width 342.792 "core height" $core_height 262.440] {
+  if {abs($have - $want) > 0.0005} {
+    error [format "%s %.3f um differs from the frozen %.3f um" $name $have $want]
+  }
+}
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list [expr {$west_x / double($dbu)}] [expr {$south_y / double($dbu)}] \
     [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]

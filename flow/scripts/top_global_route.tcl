@@ -44,8 +44,8 @@ global_route -end_incremental
 
 # Repair hold, then route the changed nets again
 # Each buffer added here reroutes the global route incrementally, which took over half an hour for 534
-# endpoints under the 15 ps margin of the tree stage. That margin stays at the tree stage, and this repair
-# takes the endpoints under 8 ps, since top run 19 signed off at -2.1 ps at FF on a register file's write data.
+# endpoints under a 15 ps margin. The tree stage's repair keeps 10 ps, and this repair takes the endpoints
+# under 8 ps, since top run 19 signed off at -2.1 ps at FF on a register file's write data.
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 8 -max_buffer_percent 40
 global_route -start_incremental
