@@ -829,13 +829,14 @@ figures.
 RTL freeze
 ----------
 
-The RTL is frozen from the first full pass on, with the correction of the
-unknown-ID count that the coverage runs showed. A later change to the RTL or its
-tests is made as an ECO: the frozen RTL and scripts stay as they are, so that
-``make`` rebuilds the frozen database, and the change is a patch in ``eco/`` with
-a script on the routed database and a sign-off configuration of its own.
+The RTL is frozen from the first full pass on. A fault found later is mended in
+the RTL itself, and both levels are then laid out again from the mended RTL,
+so that ``make`` rebuilds the design as it is signed off. A change that is asked
+for as an ECO is instead a script on the routed database, with its RTL change as
+a patch in ``eco/`` and a sign-off configuration of its own.
 
-The outline is fixed with the RTL.
+The outline is fixed with the RTL. The floorplan scripts hold these sizes, and
+the floorplan check fails on any other.
 
 ==========  ======================  ======================  ==================
 Level       Die (um)                Core (um)               Die area (um2)
