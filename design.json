@@ -14,7 +14,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=core_reset", "+test=fabric_reset", "+test=ahb_crossing", "+test=same_set", "+test=axi_order", "+test=merge", "+test=ports", "+test=tracker_full", "+test=commands", "+test=models"]
+    "plusargs": ["+test=workload", "+test=latency,tracker_full", "+test=core_reset", "+test=fabric_reset,ahb_crossing", "+test=same_set", "+test=axi_order", "+test=merge", "+test=ports", "+test=commands", "+test=models", "+test=second_read", "+test=fabric_abandon"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/hiz_ref_pkg.sv",

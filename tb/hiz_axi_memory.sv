@@ -47,6 +47,8 @@ module hiz_axi_memory (
   typedef struct {
     bit [3:0] id;
     bit [39:0] address;
+    bit [127:0] data;
+    bit held;
     longint due;
   } read_t;
 
@@ -65,10 +67,13 @@ module hiz_axi_memory (
   write_t writes [$];
   bit write_busy [16];
   int line_writes [longint unsigned];
+  int line_reads [longint unsigned];
+  longint next_read_cycle;
 
   bit r_spurious;
   bit b_spurious;
   bit [39:0] r_address;
+  bit [127:0] r_data;
   bit [39:0] b_address;
   bit [127:0] b_data;
 
@@ -97,6 +102,7 @@ module hiz_axi_memory (
     ar_waiting = 0;
     aw_waiting = 0;
     w_waiting = 0;
+    next_read_cycle = 0;
     for (int i = 0; i < 16; i++) begin
       read_busy[i] = 0;
       write_busy[i] = 0;
@@ -114,6 +120,8 @@ module hiz_axi_memory (
     write_addresses.delete();
     write_data.delete();
     line_writes.delete();
+    line_reads.delete();
+    next_read_cycle = 0;
     for (int i = 0; i < 16; i++) begin
       read_busy[i] = 0;
       write_busy[i] = 0;
@@ -142,12 +150,31 @@ module hiz_axi_memory (
     if (line_writes.exists(line_address)) begin
       report_error(cycle, $sformatf("AR for %010h (quad %05h) while a write of that line is not yet acknowledged", address, quad));
     end
+    if (line_reads.exists(line_address)) begin
+      report_error(cycle, $sformatf("AR for %010h (quad %05h) while an earlier read of that line is outstanding", address, quad));
+      line_reads[line_address]++;
+    end else begin
+      line_reads[line_address] = 1;
+    end
     if (memory_knobs.reads_outstanding >= 16) begin
       report_error(cycle, "more than 16 reads outstanding");
     end
+    if (model.quad_of_address(address, quad)) begin
+      if (memory_knobs.reads_of_quad.exists(quad)) begin
+        memory_knobs.reads_of_quad[quad]++;
+      end else begin
+        memory_knobs.reads_of_quad[quad] = 1;
+      end
+      memory_knobs.last_read_cycle[quad] = cycle;
+    end
     entry.id = id;
     entry.address = address;
+
+    // Take the data now when asked. A write issued after this read may then be missed,
+    // which AXI allows, because the two are not ordered.
+    entry.data = model.memory_read(line_address);
     entry.due = cycle + random_range(memory_knobs.read_latency_min, memory_knobs.read_latency_max);
+    entry.held = memory_knobs.hold_reads;
     reads.push_back(entry);
     read_busy[id] = 1;
     memory_knobs.reads++;
@@ -274,6 +301,13 @@ module hiz_axi_memory (
           read_busy[rid] = 0;
           memory_knobs.read_beats++;
           memory_knobs.reads_outstanding--;
+          line_address = longint'(r_address >> 4);
+          if (line_reads.exists(line_address)) begin
+            line_reads[line_address]--;
+            if (line_reads[line_address] == 0) begin
+              line_reads.delete(line_address);
+            end
+          end
           if (model.quad_of_address(r_address, quad)) begin
             if (rresp != RESP_OKAY) begin
               model.fill_failed(quad);
@@ -324,9 +358,12 @@ module hiz_axi_memory (
           r_spurious = 1;
           memory_knobs.spurious_r_id = -1;
         end else if (!memory_knobs.hold_reads) begin
+
+          // Return the reads that were held no faster than the gap allows. Later reads keep
+          // their own latency.
           foreach (reads[i]) begin
             line_address = longint'(reads[i].address >> 4);
-            if (reads[i].due <= cycle && (!memory_knobs.read_release.exists(line_address) || memory_knobs.read_release[line_address] <= cycle)) begin
+            if (reads[i].due <= cycle && (!reads[i].held || cycle >= next_read_cycle) && (!memory_knobs.read_release.exists(line_address) || memory_knobs.read_release[line_address] <= cycle)) begin
               candidates.push_back(i);
             end
           end
@@ -336,14 +373,23 @@ module hiz_axi_memory (
             rvalid <= 1;
             rid <= reads[pick].id;
             r_address = reads[pick].address;
+            r_data = memory_knobs.read_data_at_address ? reads[pick].data : model.memory_read(line_address);
             if (memory_knobs.read_error.exists(line_address)) begin
               rresp <= memory_knobs.read_error[line_address];
-              rdata <= memory_knobs.read_error[line_address] == RESP_DECERR ? '0 : model.memory_read(line_address);
+              rdata <= memory_knobs.read_error[line_address] == RESP_DECERR ? '0 : r_data;
             end else begin
               rresp <= RESP_OKAY;
-              rdata <= model.memory_read(line_address);
+              rdata <= r_data;
             end
             reads.delete(pick);
+            if (memory_knobs.read_gap_max > 0 && reads[pick].held) begin
+              next_read_cycle = cycle + random_range(memory_knobs.read_gap_min, memory_knobs.read_gap_max);
+            end
+
+            // hold every later read of a watched line until the bench releases it
+            if (memory_knobs.hold_later_reads.exists(line_address)) begin
+              memory_knobs.read_release[line_address] = 64'h7FFF_FFFF_FFFF_FFFF;
+            end
           end
         end
       end
@@ -364,7 +410,7 @@ module hiz_axi_memory (
               candidates.push_back(i);
             end
           end
-          if (candidates.size() > 0 && chance(80)) begin
+          if (candidates.size() > 0 && chance(memory_knobs.write_send_percent)) begin
             pick = candidates[random_range(0, candidates.size() - 1)];
             line_address = longint'(writes[pick].address >> 4);
             bvalid <= 1;

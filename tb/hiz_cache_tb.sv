@@ -203,11 +203,13 @@ module hiz_cache_tb;
     bit [63:0] data;
     longint at;
     longint after_updates;
+    bit absent;
   } test_item_t;
 
   typedef struct {
     bit [143:0] data;
     longint at;
+    bit absent;
   } update_item_t;
 
   test_item_t test_queue [2][$];
@@ -216,23 +218,25 @@ module hiz_cache_tb;
   bit [7:0] next_tag [2];
 
   // traffic generator settings
-  typedef enum int {PATTERN_ROTATE, PATTERN_ONE_BANK, PATTERN_RANDOM} pattern_t;
+  typedef enum int {PATTERN_ROTATE, PATTERN_PAIRS, PATTERN_ONE_BANK, PATTERN_RANDOM} pattern_t;
   bit test_traffic;
   pattern_t test_pattern;
   int focus_bank;
   int update_every;
   int update_bank_rotation;
-  int fresh_percent;
+  int pair_turn [2];
+  int absent_per_ten_thousand;
   quad_t pool [4][$];
-  quad_t fresh [4][$];
-  int fresh_next [4];
+  bit pool_set [4][256];
+  bit touched [int];
 
   // window and event counts
   bit window_active;
   longint window_tests;
   longint window_updates;
   longint window_cycles;
-  longint window_fresh_tests;
+  longint window_absent_tests;
+  longint window_absent_updates;
   longint tests_since_reset;
   longint port_tests [2];
   longint updates_since_reset;
@@ -349,15 +353,16 @@ module hiz_cache_tb;
     focus_bank = 0;
     update_every = 0;
     update_bank_rotation = 0;
-    fresh_percent = 0;
-    for (int b = 0; b < 4; b++) begin
-      fresh_next[b] = 0;
-    end
+    pair_turn[0] = 0;
+    pair_turn[1] = 0;
+    absent_per_ten_thousand = 0;
+    clear_pools();
     window_active = 0;
     window_tests = 0;
     window_updates = 0;
     window_cycles = 0;
-    window_fresh_tests = 0;
+    window_absent_tests = 0;
+    window_absent_updates = 0;
     tests_since_reset = 0;
     port_tests[0] = 0;
     port_tests[1] = 0;
@@ -501,21 +506,30 @@ module hiz_cache_tb;
   endfunction
 
   function automatic quad_t pick_quad(int bank);
-    if (fresh_percent > 0 && fresh_next[bank] < fresh[bank].size() && random_range(0, 999) < fresh_percent) begin
-      fresh_next[bank]++;
-      if (window_active) begin
-        window_fresh_tests++;
-      end
-      return fresh[bank][fresh_next[bank] - 1];
-    end
     return pool[bank][random_range(0, pool[bank].size() - 1)];
   endfunction
 
-  function automatic void push_test(int port, bit [63:0] data, longint at);
+  // Pick a line that no request has named yet, in a set that the working set leaves
+  // free, so that its fill never evicts a line of the working set.
+  function automatic quad_t absent_quad(int bank);
+    quad_t quad;
+    do begin
+      quad = quad_of(2'(bank), 10'(random_range(1, 1023)), 8'(random_range(0, 255)));
+    end while (pool_set[bank][set_of(quad)] || touched.exists(int'(quad)));
+    touched[int'(quad)] = 1;
+    return quad;
+  endfunction
+
+  function automatic bit absent_turn();
+    return absent_per_ten_thousand > 0 && random_range(0, 9999) < absent_per_ten_thousand;
+  endfunction
+
+  function automatic void push_test(int port, bit [63:0] data, longint at, bit absent = 0);
     test_item_t item;
     item.data = data;
     item.at = at;
     item.after_updates = 0;
+    item.absent = absent;
     test_queue[port].push_back(item);
   endfunction
 
@@ -525,30 +539,38 @@ module hiz_cache_tb;
     item.data = data;
     item.at = 0;
     item.after_updates = updates;
+    item.absent = 0;
     test_queue[port].push_back(item);
   endfunction
 
-  function automatic void push_update(bit [143:0] data, longint at);
+  function automatic void push_update(bit [143:0] data, longint at, bit absent = 0);
     update_item_t item;
     item.data = data;
     item.at = at;
+    item.absent = absent;
     update_queue.push_back(item);
   endfunction
 
   function automatic void generate_traffic();
     int bank;
     quad_t quad;
+    bit absent;
     if (test_traffic) begin
       for (int port = 0; port < 2; port++) begin
         if (test_queue[port].size() == 0) begin
           case (test_pattern)
             PATTERN_ROTATE: bank = int'((cycle + 2 * port) % 4);
+            PATTERN_PAIRS: begin
+              bank = port + 2 * pair_turn[port];
+              pair_turn[port] = 1 - pair_turn[port];
+            end
             PATTERN_ONE_BANK: bank = focus_bank;
             default: bank = random_range(0, 3);
           endcase
           if (pool[bank].size() > 0) begin
-            quad = pick_quad(bank);
-            push_test(port, new_test(port, quad), 0);
+            absent = absent_turn();
+            quad = absent ? absent_quad(bank) : pick_quad(bank);
+            push_test(port, new_test(port, quad), 0, absent);
           end
         end
       end
@@ -561,7 +583,9 @@ module hiz_cache_tb;
         update_bank_rotation = (update_bank_rotation + 1) % 4;
       end
       if (pool[bank].size() > 0) begin
-        push_update(new_update(pool[bank][random_range(0, pool[bank].size() - 1)]), 0);
+        absent = absent_turn();
+        quad = absent ? absent_quad(bank) : pick_quad(bank);
+        push_update(new_update(quad), 0, absent);
       end
     end
   endfunction
@@ -595,6 +619,7 @@ module hiz_cache_tb;
   always @(posedge core_clk) begin
     bit accepted;
     bit [63:0] request;
+    test_item_t item;
 
     cycle++;
 
@@ -656,13 +681,15 @@ module hiz_cache_tb;
         ready_drops++;
       end
       if (accepted) begin
-        request = test_queue[port].pop_front().data;
+        item = test_queue[port].pop_front();
+        request = item.data;
         if (core_active) begin
           model.accept_test(port, request, cycle);
           port_tests[port]++;
           tests_since_reset++;
           if (window_active) begin
             window_tests++;
+            window_absent_tests += longint'(item.absent);
           end
         end else begin
           tag_reserved[port][request[63:56]] = 0;
@@ -682,6 +709,7 @@ module hiz_cache_tb;
         last_update_cycle = cycle;
         if (window_active) begin
           window_updates++;
+          window_absent_updates += longint'(update_queue[0].absent);
         end
       end
       void'(update_queue.pop_front());
@@ -1052,21 +1080,19 @@ module hiz_cache_tb;
   function automatic void clear_pools();
     for (int b = 0; b < 4; b++) begin
       pool[b].delete();
-      fresh[b].delete();
-      fresh_next[b] = 0;
+      for (int set = 0; set < 256; set++) begin
+        pool_set[b][set] = 0;
+      end
     end
   endfunction
 
-  function automatic void add_region(int qx0, int qy0, int width, int height, bit to_fresh);
+  function automatic void add_region(int qx0, int qy0, int width, int height);
     quad_t quad;
     for (int y = qy0; y < qy0 + height; y++) begin
       for (int x = qx0; x < qx0 + width; x++) begin
         quad = quad_at(x, y);
-        if (to_fresh) begin
-          fresh[bank_of(quad)].push_back(quad);
-        end else begin
-          pool[bank_of(quad)].push_back(quad);
-        end
+        pool[bank_of(quad)].push_back(quad);
+        pool_set[bank_of(quad)][set_of(quad)] = 1;
       end
     end
   endfunction
@@ -1231,6 +1257,7 @@ module hiz_cache_tb;
 
   // run the sustained workload
   task automatic run_workload();
+    real miss_percent;
     bit [31:0] tests_start;
     bit [31:0] misses_start;
     bit [31:0] tests_end;
@@ -1239,23 +1266,30 @@ module hiz_cache_tb;
     int missing;
     real test_rate;
     real update_rate;
-    real miss_rate;
-    $display("INFO run workload covers: sustained rate of two tests and half an update a cycle, every result checked, every tag once on its own port (DR-5), miss rate, flush against the model");
+    real test_miss_rate;
+    real update_miss_rate;
+    if (!$value$plusargs("miss_percent=%f", miss_percent)) begin
+      miss_percent = 4.0;
+    end
+    $display("INFO run workload covers: sustained rate of two tests and half an update a cycle with %0.2f%% of tests and updates to absent lines, memory answering after 100 cycles, every result checked, every tag once on its own port (DR-5), miss rates, flush against the model", miss_percent);
     clear_pools();
-    add_region(0, 0, 16, 16, 0);
-    add_region(16, 0, 16, 16, 1);
-    memory_knobs.read_latency_min = 12;
-    memory_knobs.read_latency_max = 30;
-    memory_knobs.ar_ready_percent = 90;
-    memory_knobs.aw_ready_percent = 90;
-    memory_knobs.w_ready_percent = 90;
+    add_region(0, 0, 16, 16);
+    memory_knobs.read_latency_min = 100;
+    memory_knobs.read_latency_max = 100;
+    memory_knobs.write_latency_min = 100;
+    memory_knobs.write_latency_max = 100;
+    memory_knobs.ar_ready_percent = 100;
+    memory_knobs.aw_ready_percent = 100;
+    memory_knobs.w_ready_percent = 100;
+    memory_knobs.read_send_percent = 100;
+    memory_knobs.write_send_percent = 100;
     model.strict_enabled = 1;
-    test_pattern = PATTERN_ROTATE;
+    test_pattern = PATTERN_PAIRS;
     test_traffic = 1;
     update_every = 2;
 
-    // warm up until the working set is filled
-    $display("INFO cycle %0d: warm-up on 256 quads, one line per bank and set", cycle);
+    // fill the working set
+    $display("INFO cycle %0d: filling 64 lines a bank, one per set, t0 on banks 0 and 2, t1 on banks 1 and 3", cycle);
     waited = 0;
     do begin
       wait_cycles(50);
@@ -1268,43 +1302,55 @@ module hiz_cache_tb;
           end
         end
       end
-    end while (missing > 0 && waited < 4000);
+    end while (missing > 0 && waited < 6000);
     if (missing > 0) begin
-      report_error(cycle, $sformatf("%0d working-set quads still not filled after warm-up", missing));
+      report_error(cycle, $sformatf("%0d working-set quads still not filled", missing));
     end
     $display("INFO cycle %0d: working set filled after %0d cycles", cycle, waited);
-    wait_cycles(model.strict_delay + 20);
+
+    // warm up with the misses on
+    absent_per_ten_thousand = int'(miss_percent * 100.0);
+    wait_cycles(500);
 
     // measure a steady window
-    fresh_percent = 10;
     register_read(REG_TESTS, tests_start);
     register_read(REG_MISSES, misses_start);
+
+    // open and close the window between edges, so that it counts exactly 20000 of them
+    @(negedge core_clk);
     window_active = 1;
-    $display("INFO cycle %0d: steady window starts", cycle);
-    for (int i = 0; i < 8; i++) begin
-      wait_cycles(500);
-      $display("INFO cycle %0d: window %0d tests %0d updates accepted", cycle, window_tests, window_updates);
+    $display("INFO cycle %0d: steady window of 20000 cycles starts", cycle);
+    for (int i = 0; i < 10; i++) begin
+      wait_cycles(2000);
+      $display("INFO cycle %0d: window %0d tests %0d updates accepted, %0d and %0d to absent lines", cycle, window_tests, window_updates,
+               window_absent_tests, window_absent_updates);
     end
+    @(negedge core_clk);
     window_active = 0;
     register_read(REG_TESTS, tests_end);
     register_read(REG_MISSES, misses_end);
-    fresh_percent = 0;
+    absent_per_ten_thousand = 0;
     test_rate = real'(window_tests) / real'(window_cycles);
     update_rate = real'(window_updates) / real'(window_cycles);
-    miss_rate = real'(misses_end - misses_start) / real'(tests_end - tests_start);
-    $display("INFO cycle %0d: window of %0d cycles, %0d tests, %0d updates, %0d first touches of new lines", cycle, window_cycles,
-             window_tests, window_updates, window_fresh_tests);
+    test_miss_rate = real'(misses_end - misses_start) / real'(tests_end - tests_start);
+    update_miss_rate = real'(window_absent_updates) / real'(window_updates);
+    $display("INFO cycle %0d: window of %0d cycles, %0d tests, %0d updates, %0d tests and %0d updates to absent lines, counters %0d tests %0d misses",
+             cycle, window_cycles, window_tests, window_updates, window_absent_tests, window_absent_updates, tests_end - tests_start,
+             misses_end - misses_start);
     $display("FIGURE quad_tests_per_cycle %0.4f", test_rate);
     $display("FIGURE updates_per_cycle %0.4f", update_rate);
-    $display("FIGURE test_miss_rate %0.4f", miss_rate);
-    if (miss_rate > 0.25) begin
-      report_error(cycle, "miss rate of the workload above 25%");
+    $display("FIGURE test_miss_rate %0.4f", test_miss_rate);
+    $display("FIGURE update_miss_rate %0.4f", update_miss_rate);
+
+    // check the scheduler's bound on miss rates
+    if (test_miss_rate + update_miss_rate / 4.0 >= 0.25) begin
+      report_error(cycle, $sformatf("miss rates of the workload %0.4f and %0.4f are outside the scheduler's bound", test_miss_rate, update_miss_rate));
     end
 
     // drain and check memory
     stop_traffic();
     check_counters("workload");
-    flush_and_compare("workload");
+    flush_and_compare("workload", 1000);
   endtask
 
   // measure the latency of each bank
@@ -1358,7 +1404,7 @@ module hiz_cache_tb;
     quad_t quads [$];
     $display("INFO run core_reset covers: core reset in mid-traffic, request in the first cycle after, reads and a split write outstanding (DR-6, DR-7 reset part), registers after reset, reset in test mode");
     clear_pools();
-    add_region(0, 0, 32, 8, 0);
+    add_region(0, 0, 32, 8);
     for (int bank = 0; bank < 4; bank++) begin
       for (int set = 0; set < 4; set++) begin
         set_lines(bank, set, 40, 6, quads);
@@ -1426,7 +1472,7 @@ module hiz_cache_tb;
     bit [31:0] unused;
     $display("INFO run fabric_reset covers: fabric reset in mid-traffic with core traffic undisturbed, AHB access in the first cycle after, fabric reset during a write (DR-8)");
     clear_pools();
-    add_region(0, 0, 16, 16, 0);
+    add_region(0, 0, 16, 16);
     model.strict_enabled = 1;
     test_pattern = PATTERN_ROTATE;
     test_traffic = 1;
@@ -2286,7 +2332,7 @@ module hiz_cache_tb;
     bit [31:0] tile;
     $display("INFO run ports covers: both ports on one bank (DR-5), steady tests to one quad do not starve its fill, two ports on one bank do not stop updates");
     clear_pools();
-    add_region(0, 0, 16, 16, 0);
+    add_region(0, 0, 16, 16);
     model.strict_enabled = 1;
     test_pattern = PATTERN_RANDOM;
     test_traffic = 1;
@@ -2359,6 +2405,328 @@ module hiz_cache_tb;
     check_counters("ports");
   endtask
 
+  // Send misses to one line behind a full miss tracker, with every read beat held and then
+  // returned one at a time, and count the reads of each line. The line must be read once.
+  task automatic second_read_round(int round, bit with_update, int count, int spacing, int latency_max, output bit repeated);
+    quad_t blockers [$];
+    quad_t others [$];
+    quad_t evictors [$];
+    quad_t late;
+    line_t line;
+    bit [14:0] umin [4];
+    bit [14:0] umax [4];
+    longint unsigned late_line;
+    longint start;
+    longint reads_of_late;
+    longint writes_before;
+    int waited;
+    string form;
+    repeated = 0;
+
+    // choose lines that no earlier round has named
+    late = quad_of(2'(round % 4), 10'(300 + round), 8'(8'hC0 + round));
+    late_line = line_of(late);
+    for (int i = 0; i < 16; i++) begin
+      blockers.push_back(quad_of(2'(i % 4), 10'(100 + round), 8'((16 * round + i) % 192)));
+    end
+    for (int k = 0; k < 8; k++) begin
+      others.push_back(quad_of(2'(k % 4), 10'(200 + round), 8'((16 * round + 16 + k) % 192)));
+      evictors.push_back(quad_of(2'(round % 4), 10'(600 + 6 * round + k), 8'(8'hC0 + round)));
+    end
+    for (int i = 0; i < 4; i++) begin
+      line[32*i +: 32] = make_tile(2'b01, 15'd4000, 15'd5000);
+      umin[i] = 15'd1000;
+      umax[i] = 15'd2000;
+    end
+    model.preload(late, line);
+    form = with_update ? $sformatf("update then %0d tests", count - 1) : $sformatf("%0d tests", count);
+
+    // take every tracker entry with read data held
+    memory_knobs.hold_reads = 1;
+    memory_knobs.read_latency_min = 1;
+    memory_knobs.read_latency_max = latency_max;
+    memory_knobs.hold_later_reads[late_line] = 1;
+    start = cycle + 4;
+    foreach (blockers[i]) begin
+      push_test(i % 2, new_test(i % 2, blockers[i]), start + 2 * i);
+    end
+    waited = 0;
+    while (memory_knobs.reads_outstanding < 16 && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (memory_knobs.reads_outstanding != 16) begin
+      report_error(cycle, $sformatf("round %0d: %0d reads outstanding after 16 misses with read data held, expected 16", round, memory_knobs.reads_outstanding));
+    end
+
+    // miss on the late line, then on eight other lines
+    start = cycle + 4;
+    if (with_update) begin
+      push_update(make_update(late, 4'hF, umin, umax), start);
+      for (int n = 1; n < count; n++) begin
+        push_test(n % 2, new_test(n % 2, late), start + n * spacing);
+      end
+    end else begin
+      for (int n = 0; n < count; n++) begin
+        push_test(n % 2, new_test(n % 2, late), start + n * spacing);
+      end
+    end
+    foreach (others[k]) begin
+      push_test(k % 2, new_test(k % 2, others[k]), start + count * spacing + 2 + 2 * k);
+    end
+    wait_drained(600);
+    wait_cycles(20);
+
+    // return the held beats one every 1 to 12 cycles
+    memory_knobs.read_send_percent = 100;
+    memory_knobs.read_gap_min = 1;
+    memory_knobs.read_gap_max = 12;
+    memory_knobs.hold_reads = 0;
+    wait_filled(late, 1000);
+    waited = 0;
+    while (memory_knobs.reads_outstanding > int'(memory_knobs.read_release.exists(late_line)) && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(100);
+
+    // count the reads of every line of the round
+    reads_of_late = memory_knobs.reads_of_quad.exists(late) ? memory_knobs.reads_of_quad[late] : 0;
+    if (reads_of_late != 1) begin
+      repeated = 1;
+      report_error(cycle, $sformatf("round %0d (%s, %0d cycles apart): quad %05h read %0d times, last AR at cycle %0d, %0d cycles after its read beat, while the bank holds the line",
+                                    round, form, spacing, late, reads_of_late, memory_knobs.last_read_cycle[late],
+                                    memory_knobs.last_read_cycle[late] - model.fill_cycle[late]));
+    end
+    foreach (blockers[i]) begin
+      if (memory_knobs.reads_of_quad.exists(blockers[i]) && memory_knobs.reads_of_quad[blockers[i]] > 1) begin
+        report_error(cycle, $sformatf("round %0d: quad %05h read %0d times", round, blockers[i], memory_knobs.reads_of_quad[blockers[i]]));
+      end
+    end
+    foreach (others[k]) begin
+      if (memory_knobs.reads_of_quad.exists(others[k]) && memory_knobs.reads_of_quad[others[k]] > 1) begin
+        report_error(cycle, $sformatf("round %0d: quad %05h read %0d times", round, others[k], memory_knobs.reads_of_quad[others[k]]));
+      end
+    end
+    $display("INFO cycle %0d: round %0d, %s of quad %05h %0d cycles apart behind 16 held reads, later reads answered after 1 to %0d cycles: read %0d times, read beat at cycle %0d",
+             cycle, round, form, late, spacing, latency_max, reads_of_late, model.fill_cycle[late]);
+
+    // check that the installed line holds the update
+    if (!with_update) begin
+      push_update(make_update(late, 4'hF, umin, umax), 0);
+      wait_drained(300);
+    end
+    wait_cycles(model.strict_delay);
+    push_test(0, make_test(late, 4'hF, 16'd4001, 16'd4001, take_tag(0)), 0);
+    push_test(1, make_test(late, 4'hF, 16'd4001, 16'd4001, take_tag(1)), 0);
+    wait_drained(300);
+
+    // Evict the line, wait for its write response and then let any later read of it return.
+    // That read took its data when it was issued.
+    model.strict_enabled = 0;
+    writes_before = written_times(late);
+    foreach (evictors[k]) begin
+      push_test(k % 2, new_test(k % 2, evictors[k]), 0);
+    end
+    wait_drained(600);
+    waited = 0;
+    while ((written_times(late) == writes_before || memory_knobs.writes_outstanding > 0) && waited < 1500) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (written_times(late) == writes_before) begin
+      report_error(cycle, $sformatf("round %0d: quad %05h not written back after eight fills of its set", round, late));
+    end
+    model.fill_cycle.delete(late);
+    memory_knobs.hold_later_reads.delete(late_line);
+    memory_knobs.read_release.delete(late_line);
+
+    // test the line again after its refill
+    push_test(0, new_test(0, late), 0);
+    wait_drained(300);
+    wait_filled(late, 1000);
+    wait_cycles(model.strict_delay);
+    model.strict_enabled = 1;
+    push_test(0, make_test(late, 4'hF, 16'd4001, 16'd4001, take_tag(0)), 0);
+    push_test(1, make_test(late, 4'hF, 16'd4001, 16'd4001, take_tag(1)), 0);
+    wait_drained(300);
+
+    // lower one tile, so that the next write-back carries the whole line
+    umin[0] = 15'd900;
+    umax[0] = 15'd1900;
+    push_update(make_update(late, 4'h1, umin, umax), 0);
+    wait_drained(300);
+    memory_knobs.read_gap_max = 0;
+  endtask
+
+  // repeat the second-read case over forms and spacings
+  task automatic run_second_read();
+    int repeats [2];
+    int round;
+    bit repeated;
+    $display("INFO run second_read covers: misses to one line, from tests alone or from an update and then tests, 0 to 7 cycles apart behind a full miss tracker with read beats held and returned one every 1 to 12 cycles; one read per line, no read while the bank holds the line, tests after the line's eviction and refill see its update, flush against the model");
+    model.strict_enabled = 1;
+    model.strict_delay = 60;
+    memory_knobs.read_data_at_address = 1;
+    repeats[0] = 0;
+    repeats[1] = 0;
+    round = 0;
+    for (int spacing = 0; spacing < 8; spacing++) begin
+      for (int count = 2; count <= 5; count++) begin
+        second_read_round(round, 0, count, spacing, 30, repeated);
+        repeats[0] += int'(repeated);
+        round++;
+      end
+    end
+    for (int spacing = 0; spacing < 8; spacing++) begin
+      for (int count = 2; count <= 3; count++) begin
+        second_read_round(round, 1, count, spacing, 30, repeated);
+        repeats[1] += int'(repeated);
+        round++;
+      end
+    end
+
+    // answer the later reads faster than the held ones
+    for (int spacing = 0; spacing < 8; spacing++) begin
+      second_read_round(round, 0, 2 + spacing % 4, spacing, 4, repeated);
+      repeats[0] += int'(repeated);
+      round++;
+      second_read_round(round, 1, 2, spacing, 4, repeated);
+      repeats[1] += int'(repeated);
+      round++;
+    end
+    $display("INFO cycle %0d: a line read twice in %0d of 40 rounds with tests alone and %0d of 24 with an update first", cycle, repeats[0], repeats[1]);
+    flush_and_compare("second_read", 1000);
+    check_counters("second_read");
+  endtask
+
+  // Reset the fabric domain for a number of core cycles. The reset starts just after a
+  // falling fabric edge, so that a rising edge always falls inside it.
+  task automatic fabric_reset_for(int core_cycles);
+    @(negedge fabric_clk);
+    #0.1;
+    fabric_rst_n = 0;
+    repeat (core_cycles) @(posedge core_clk);
+    #(period_ns * 0.3);
+    fabric_rst_n = 1;
+  endtask
+
+  // abandon configuration writes that wait for their quiet point
+  task automatic run_fabric_abandon();
+    bit [11:0] offsets [3] = '{REG_CMD, REG_CTRL, REG_CMD};
+    bit [31:0] values [3] = '{32'h1, 32'h1, 32'h2};
+    string names [3] = '{"INVALIDATE", "CTRL write of 1", "FLUSH"};
+    int lengths [5] = '{2, 8, 4, 6, 3};
+    int delays [5] = '{20, 60, 35, 50, 27};
+    quad_t dirty [$];
+    quad_t absent;
+    bit [14:0] umin [4];
+    bit [14:0] umax [4];
+    longint writes_before;
+    int status;
+    bit [31:0] unused;
+    bit [31:0] control;
+    longint written;
+    int waited;
+    string what;
+    $display("INFO run fabric_abandon covers: fabric reset of 2 to 8 core cycles while an INVALIDATE, a CTRL write or a FLUSH waits for a quiet point held off by a read, then CTRL, STATUS, traffic, write-backs and dirty lines after the read returns, a later flush against the model and later register writes");
+    model.strict_enabled = 1;
+    model.strict_delay = 60;
+    for (int variant = 0; variant < 5; variant++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        what = $sformatf("%s cut by a %0d-cycle fabric reset after %0d cycles", names[kind], lengths[variant], delays[variant]);
+
+        // dirty eight lines, two a bank
+        dirty.delete();
+        for (int k = 0; k < 8; k++) begin
+          dirty.push_back(quad_of(2'(k % 4), 10'(50 + 5 * kind + variant), 8'(8'h10 + 16 * (k / 4) + 5 * kind + variant)));
+        end
+        fill_quads(dirty, 1500);
+        foreach (dirty[k]) begin
+          for (int i = 0; i < 4; i++) begin
+            umin[i] = 15'(random_range(1000, 1500));
+            umax[i] = 15'(random_range(int'(umin[i]), 2000));
+          end
+          push_update(make_update(dirty[k], 4'hF, umin, umax), 0);
+        end
+        wait_drained(300);
+        wait_cycles(model.strict_delay);
+
+        // hold the read of one absent line, so that no quiet point can come
+        absent = quad_of(2'(variant % 4), 10'(700 + 5 * kind + variant), 8'(8'hF0 + 5 * kind + variant));
+        memory_knobs.read_release[line_of(absent)] = 64'h7FFF_FFFF_FFFF_FFFF;
+        push_test(0, new_test(0, absent), 0);
+        wait_drained(300);
+        waited = 0;
+        while (memory_knobs.reads_outstanding == 0 && waited < 200) begin
+          wait_cycles(1);
+          waited++;
+        end
+        writes_before = memory_knobs.writes;
+
+        // start the write and reset the fabric domain while it waits
+        $display("INFO cycle %0d: %s", cycle, what);
+        ahb_start(1, offsets[kind], values[kind], 3'd2, 20000);
+        wait_cycles(delays[variant]);
+        if (ahb_results.size() > 0 || ahb_hreadyout) begin
+          report_error(cycle, $sformatf("%s: the write did not wait for its quiet point (hreadyout %0d)", what, ahb_hreadyout));
+        end
+        fabric_reset_for(lengths[variant]);
+        ahb_finish(status, unused);
+        if (status != AHB_ABANDONED) begin
+          report_error(cycle, $sformatf("%s: the transfer ended with status %0d, not abandoned", what, status));
+        end
+        wait_fabric(4);
+        expect_register(REG_CTRL, 32'h0, {what, ": CTRL with the read still held"});
+
+        // Tests of the dirty lines must be taken while the read is still held, because a
+        // write that was never executed cannot hold traffic back.
+        foreach (dirty[i]) begin
+          push_test(i % 2, probe_test(i % 2, dirty[i], 0), 0);
+          push_test((i + 1) % 2, probe_test((i + 1) % 2, dirty[i], 1), 0);
+        end
+        waited = 0;
+        while ((test_queue[0].size() > 0 || test_queue[1].size() > 0 || model.outstanding() > 0) && waited < 300) begin
+          wait_cycles(1);
+          waited++;
+        end
+        if (waited >= 300) begin
+          report_error(cycle, $sformatf("%s: tests of cached lines not answered within 300 cycles after the reset, with the read still held", what));
+        end
+        expect_register(REG_STATUS, 32'h0, {what, ": STATUS with the read still held"});
+
+        // let the quiet point come
+        memory_knobs.read_release.delete(line_of(absent));
+        wait_drained(2000);
+        wait_filled(absent, 500);
+        wait_cycles(200);
+        expect_register(REG_CTRL, 32'h0, {what, ": CTRL after the quiet point"});
+        expect_register(REG_STATUS, 32'h0, {what, ": STATUS after the quiet point"});
+        if (memory_knobs.writes != writes_before) begin
+          report_error(cycle, $sformatf("%s: %0d lines written back by a command that was never executed", what, memory_knobs.writes - writes_before));
+        end
+
+        // the dirty lines keep their updates
+        register_read(REG_CTRL, control);
+        written = memory_knobs.writes - writes_before;
+        probe_quads(dirty, 1, 600);
+        flush_and_compare(what);
+        if (memory_knobs.writes - writes_before != 8) begin
+          report_error(cycle, $sformatf("%s: the flush that followed wrote %0d lines, expected the 8 dirty lines", what, memory_knobs.writes - writes_before));
+        end
+        $display("INFO cycle %0d: %s: CTRL %0d after the quiet point, %0d lines written before the flush and %0d by it, %0d errors so far",
+                 cycle, what, control, written, memory_knobs.writes - writes_before - written, error_count);
+
+        // the port still applies writes
+        set_depth_func(2'd2);
+        expect_register(REG_CTRL, 32'h2, {what, ": CTRL after a later write of 2"});
+        set_depth_func(2'd0);
+        expect_register(REG_CTRL, 32'h0, {what, ": CTRL after a later write of 0"});
+      end
+    end
+    check_counters("fabric_abandon");
+  endtask
+
   // fill the miss tracker
   task automatic run_tracker_full();
     quad_t misses [$];
@@ -2416,7 +2784,7 @@ module hiz_cache_tb;
     quad_t every_way [$];
     $display("INFO run commands covers: FLUSH, INVALIDATE, both, a command while BUSY, depth function changes during traffic, BASE changes over every base bit, every way of every set of every bank filled, updated, tested and flushed, then a core reset and an invalidate with every way valid, counters, STATUS and ERR_ADDR, register errors");
     clear_pools();
-    add_region(0, 0, 16, 8, 0);
+    add_region(0, 0, 16, 8);
     model.strict_enabled = 1;
     test_pattern = PATTERN_RANDOM;
     test_traffic = 1;
@@ -2776,12 +3144,32 @@ module hiz_cache_tb;
     check_counters("models");
   endtask
 
+  // A run may name several parts, separated by commas, which follow each other in one
+  // simulation. Each part after the first starts from a core reset with fresh settings.
+  string parts [$];
+
+  function automatic void split_parts();
+    int from;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        parts.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   // stop a run that hangs
   initial begin
-    cycle_limit = 60000;
     #1;
-    if (test_name == "commands") begin
-      cycle_limit = 150000;
+    split_parts();
+    cycle_limit = 0;
+    foreach (parts[i]) begin
+      case (parts[i])
+        "commands": cycle_limit += 150000;
+        "second_read", "fabric_abandon": cycle_limit += 120000;
+        default: cycle_limit += 60000;
+      endcase
     end
     #(period_ns * cycle_limit);
     report_error(cycle, $sformatf("watchdog: run %s not finished after %0d core cycles", test_name, cycle_limit));
@@ -2789,16 +3177,35 @@ module hiz_cache_tb;
     $finish;
   end
 
-  // select and start the run
-  initial begin
-    #1;
+  // start the next part from a core reset
+  task automatic restart_run(string name);
+    test_traffic = 0;
+    update_every = 0;
+    wait_drained(4000);
+    wait_cycles(20);
+    model.check_overdue(cycle, 0);
+    ahb_wait_idle();
+    $display("INFO cycle %0d: core reset before part %s", cycle, name);
+    pulse_core_reset(4, 30);
     wait_core_active();
-    while (fabric_high_edges < 3) begin
-      @(posedge fabric_clk);
-    end
+    memory_knobs = new();
+    model.strict_enabled = 0;
+    model.strict_delay = 200;
+    model.clear_statistics();
+    test_pattern = PATTERN_ROTATE;
+    focus_bank = 0;
+    update_bank_rotation = 0;
+    absent_per_ten_thousand = 0;
+    clear_pools();
+    touched.delete();
+    random_seed(seed * 7919 + name.len());
     wait_cycles(8);
-    $display("INFO cycle %0d: run %s starts, core period %0.3f ns, fabric period %0.3f ns", cycle, test_name, period_ns, fabric_period_ns);
-    case (test_name)
+  endtask
+
+  task automatic run_part(string name);
+    run_name = name;
+    $display("INFO cycle %0d: run %s starts, core period %0.3f ns, fabric period %0.3f ns", cycle, name, period_ns, fabric_period_ns);
+    case (name)
       "workload": run_workload();
       "latency": run_latency();
       "core_reset": run_core_reset();
@@ -2811,8 +3218,27 @@ module hiz_cache_tb;
       "tracker_full": run_tracker_full();
       "commands": run_commands();
       "models": run_models();
-      default: report_error(cycle, $sformatf("unknown run %s", test_name));
+      "second_read": run_second_read();
+      "fabric_abandon": run_fabric_abandon();
+      default: report_error(cycle, $sformatf("unknown run %s", name));
     endcase
+  endtask
+
+  // select and start the run
+  initial begin
+    #2;
+    wait_core_active();
+    while (fabric_high_edges < 3) begin
+      @(posedge fabric_clk);
+    end
+    wait_cycles(8);
+    foreach (parts[i]) begin
+      if (i > 0) begin
+        restart_run(parts[i]);
+      end
+      run_part(parts[i]);
+    end
+    run_name = test_name;
     finish_run();
   end
 

@@ -40,7 +40,7 @@ package hiz_ref_pkg;
 
   function automatic void report_error(longint cycle, string message);
     error_count++;
-    if (error_count <= 40) begin
+    if (error_count <= 200) begin
       $display("ERROR run %s cycle %0d: %s", run_name, cycle, message);
     end
   endfunction
@@ -552,6 +552,11 @@ package hiz_ref_pkg;
     bit hold_w = 0;
     bit hold_aw = 0;
     int read_send_percent = 80;
+    int write_send_percent = 80;
+    int read_gap_min = 0;
+    int read_gap_max = 0;
+    bit read_data_at_address = 0;
+    bit hold_later_reads [longint unsigned];
     longint read_release [longint unsigned];
     bit [1:0] read_error [longint unsigned];
     bit [1:0] write_error [longint unsigned];
@@ -570,6 +575,8 @@ package hiz_ref_pkg;
     int max_reads_outstanding;
     int max_writes_outstanding;
     longint writes_of_quad [int];
+    longint reads_of_quad [int];
+    longint last_read_cycle [int];
     bit [39:0] last_error_address;
 
     function new();
@@ -589,6 +596,8 @@ package hiz_ref_pkg;
       reads_outstanding = 0;
       writes_outstanding = 0;
       writes_of_quad.delete();
+      reads_of_quad.delete();
+      last_read_cycle.delete();
     endfunction
   endclass
 
