@@ -1347,10 +1347,11 @@ module hiz_cache_tb;
       report_error(cycle, $sformatf("miss rates of the workload %0.4f and %0.4f are outside the scheduler's bound", test_miss_rate, update_miss_rate));
     end
 
-    // drain and check memory
+    // Drain and check memory. With writes answered after 100 cycles and one write of each ID
+    // outstanding, the flush of some 700 dirty lines takes about 17,000 cycles.
     stop_traffic();
     check_counters("workload");
-    flush_and_compare("workload", 1000);
+    flush_and_compare("workload", 4000);
   endtask
 
   // measure the latency of each bank
