@@ -333,13 +333,37 @@ bound.
 
 The memory side sets a second bound. A tracker entry is held from the miss to the
 fill's confirmation, W cycles, so the 16 entries sustain 16 / W fills a cycle for
-the whole cache, against 2 m\ :sub:`t` + 0.5 m\ :sub:`u` fills asked for. With W
-at 100 cycles (an assumed memory latency) and equal rates this allows about 6%.
-Above it, tests keep their rate because their misses are dropped, but update
+the whole cache, against 2 m\ :sub:`t` + 0.5 m\ :sub:`u` fills asked for. W is
+the memory latency and about 25 cycles of tracking, fill and confirmation, so at a
+100-cycle memory W is about 125 cycles, and equal rates are allowed up to about
+5%. Above it, tests keep their rate because their misses are dropped, but update
 misses wait for the tracker and the update rate falls. A waiting update entry is
 held for the same W cycles, so a bank holds about 0.125 m\ :sub:`u` W waiting
-entries on average, which is 2.5 of its 4 entries at W = 100 and m\ :sub:`u` =
-20%.
+entries on average, which is 0.6 of its 4 entries at W = 125 and m\ :sub:`u` =
+4%.
+
+The waiting entries come in bursts. While they leave no merge-buffer entry free,
+the update at the head of the bank's update queue cannot issue, and a test of a
+quad with a queued update waits behind it at the head of the test queue, so the
+bank's test queue and then the test ports stop. The sustained workload measures
+this with a memory that answers after exactly 100 cycles and equal miss rates
+for tests and updates (20,000 cycles, four seeds):
+
+=========  ======================  ======================
+Misses     Tests a cycle           Updates a cycle
+=========  ======================  ======================
+0 to 1%    2.0000                  0.5000
+2%         1.9984 to 2.0000        0.4995 to 0.5000
+3%         1.9949 to 2.0000        0.4991 to 0.5000
+4%         1.9872 to 2.0000        0.4974 to 0.5000
+5%         1.9604 to 1.9924        0.4856 to 0.4964
+=========  ======================  ======================
+
+The rates of the specification are therefore held up to 1% of misses, and missed
+in some seeds from 2% of misses on, by up to 0.64% at 4% and 2.0% at 5%. A fifth merge-buffer
+entry holds them in most seeds at 4% (1.9977 to 2.0000 tests a cycle), but it
+adds about 930 cells to each partition, and inside the frozen outline the
+partition's starting utilization would rise from 54% to 55.4%.
 
 When at most two merge-buffer entries are free, write-backs take priority over new
 updates and tests, so two test ports aimed at one bank cannot stop the merges. The
@@ -350,9 +374,10 @@ The top keeps a queue of three tests for each bank in the request crossbar, whic
 takes a test from each port in one cycle and sends one a cycle, and it holds one
 eviction and two misses for each bank ahead of the memory side. The test queues
 were first four deep and the eviction queues two. They were cut to keep the top's
-synthesized cells near the 32,000 that the limits hold, and the sustained workload
-still accepts two tests a cycle. When both ports want the last place of one queue,
-the port that lost the previous such tie goes first.
+synthesized cells near the 32,000 that the limits hold. A fourth place does not
+raise the measured rates, because the queue that fills is the bank's. When both
+ports want the last place of one queue, the port that lost the previous such tie
+goes first.
 
 Clocks, resets and modes
 ------------------------
@@ -739,15 +764,19 @@ gives random ready delays, reorders responses across IDs, lets a read pass a wri
 and injects errors by address.
 
 The self-checking testbench is written from this document and "Periclase-HIZ
-interface", independently of the RTL. Each run is selected by ``+test=NAME``.
+interface", independently of the RTL. Each run is selected by ``+test=NAME``, and
+a comma-separated list runs several parts in one simulation, each after a core
+reset (the bench runs latency with tracker_full and fabric_reset with
+ahb_crossing).
 
 ===============  ==============================================================
 Run              Cases
 ===============  ==============================================================
 workload         the sustained load of section Throughput, spread over the
-                 banks, each result checked and each tag
-                 returned once on its port, rates and miss rate printed,
-                 activity for power
+                 banks, with 4% of tests and updates to absent lines
+                 (``+miss_percent``) and a memory that answers after 100
+                 cycles, each result checked and each tag returned once on
+                 its port, rates and miss rates printed, activity for power
 latency          single tests to each bank with the line present and absent,
                  largest latency and spread between banks printed
 core_reset       core reset in mid-traffic with reads and a split write
@@ -768,6 +797,11 @@ tracker_full     all 16 tracker entries busy with a stale miss queued, then
                  updates and eviction of that line
 commands         flush, invalidate, both, depth function and base changes,
                  counters and status
+second_read      tests, or an update and then tests, of one line behind a full
+                 tracker with the read beats held, one read of the line,
+                 no stale install after its eviction
+fabric_abandon   INVALIDATE, CTRL and FLUSH writes waiting for a quiet point
+                 and cut by a fabric reset, never executed
 models           the counterexamples of the protocol models
 ===============  ==============================================================
 
