@@ -507,10 +507,11 @@ The slew margin was taken out again, so the slew pin of the seventh run stays
 open. The upsized delay buffers have neither a routed clock-slew figure nor a
 sign-off yet.
 
-Eighth run
-----------
+Eighth run, not from a clean checkout
+-------------------------------------
 
-``make signoff`` (THREADS=6) was started in a fresh clone of commit 6e19755,
+This run does not count as a clean-checkout run. ``make signoff`` (THREADS=6)
+was started in a fresh clone of commit 6e19755,
 with an empty build folder and an empty HOME, at 20:51. During the partition's
 detailed route the clone was moved to commit d5a8eb0, which changes only the
 repair on the routed partition and the records, so every stage before that
@@ -536,3 +537,50 @@ The partition's netlist was the same as that of bank run 10, built beside it.
 The top came out worse than in the seventh run. Its global route read -42.1 ps,
 and the setup repair there started from -145 ps after the slew repair and its
 incremental route, which was not traced.
+
+Ninth run
+---------
+
+``make signoff`` (THREADS=6) was started in a fresh clone of commit 22ea983, with
+an empty build folder and an empty HOME, at 11:00, and was not touched while it
+ran. This commit mends two data faults in the top's RTL (a second read of a line
+that the bank holds, and a configuration write applied after a fabric reset had
+abandoned it), holds both levels to the frozen outline, and adds the bench runs
+second_read and fabric_abandon and the sustained workload with 4% of misses
+against a 100-cycle memory. The partition's RTL did not change.
+
+============================  ==============================================
+Check                         Result
+============================  ==============================================
+Partition sign-off            OPEN on clocks alone: clock slew 72.5 ps at TT
+                              on 6 pins, on the leaf with an SRAM clock pin;
+                              setup +1.3 ps at SS, hold +27.7 ps at SS and
+                              +1.1 ps at FF, IR drop 0.256%, 33,004 cells,
+                              die 16,513.4 um2
+Top build                     stopped in the repair after the clock tree
+Top sign-off                  FAIL: no layout; design, bench (16 of 16),
+                              coverage and mutants pass
+Flat timing, scan shift,      FAIL: no top database
+channels, SLVT, pin tracks
+Four-state, utilization,      PASS (utilization 54.3%, latency 9 cycles in
+latency per bank              every bank)
+============================  ==============================================
+
+The partition came out as in the eighth run, figure for figure, because its
+netlist and scripts are unchanged apart from the frozen core, which has the size
+that the eighth run's sizing gave.
+
+The top stopped in its repair after the clock tree, in the hold repair that
+follows the clock-gate delay rounds::
+
+   Gate delay round 2, bound 602.2 ps: none
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: top_cts_repair.tcl, 92 EST-0104
+
+The gate delay rounds insert buffers and legalize them, and the hold repair then
+found the parasitic estimate out of step with the placement. The top's RTL
+changed in the miss tracker and the configuration logic, so the tree and the
+delay rounds differed from the eighth run. An estimate of the placement
+parasitics just before the hold repair let the stage go past that point when it
+was run again on the same database. No run after it reached sign-off, so the
+top has no layout of the mended RTL.

@@ -86,9 +86,11 @@ for {set round 1} {$round <= 2} {incr round} {
 global_connect
 
 # Repair hold at both corners
+# Estimate again first: after the gate delay rounds the hold repair stopped on EST-0104 (inconsistent parasitics).
 # The hold margin covers the 4 to 6 ps that flat timing reads worse than a block alone, and part of the change
 # that global-route parasitics bring. The repair at global route takes the endpoints left under 8 ps. A margin
 # of 15 ps added 4,429 buffers here against 2,873 at 10 ps, since 1,100 endpoints sit between the two.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 global_connect
