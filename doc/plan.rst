@@ -902,20 +902,21 @@ partition outline                        149.904 x 110.160 um, 54.3% starting
                                          utilization (utilization script)
 die                                      345.384 x 266.760 um (top level placement,
                                          run 3)
-partition clock tree                     307.5 ps of latency and 52.0 ps of skew at its
-                                         own registers (partition sign-off, first full
-                                         run)
+partition clock tree                     326.9 ps of latency and 56.1 ps of skew at its
+                                         own registers at SS (partition sign-off,
+                                         ninth run of make signoff)
 top trunk                                263 ps from the pin to the root's output at SS,
                                          71 ps of it the driving cell into the climb to
                                          the arm, with the first trunk of five BUFx16f
                                          (top level clock tree and routing, section
                                          Trunk and root), and 242.4 ps to the clock pin
                                          of ``u_bank0`` with the two BUFx24 of run 5
-insertion delay, both levels             443.0 to 545.6 ps at SS, 102.6 ps of skew (flat
-                                         timing, sign-off from a clean checkout,
-                                         seventh run, top run 21); 441.8 to
-                                         525.7 ps and 83.9 ps in the sixth run
-                                         (top run 19)
+insertion delay, both levels             up to 635.3 ps at SS against the 595 ps
+                                         limit, 160.6 ps of skew against 100 ps
+                                         (flat timing, eighth run of make signoff,
+                                         RTL before the two data mends); not
+                                         measured in the ninth run, which has no
+                                         top layout
 partition power                          41.1 mW on the workload (estimate), 0.291%
                                          static drop on VDD and 0.222% on VSS
                                          (partition grid, clock leaves and repair

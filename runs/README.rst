@@ -103,6 +103,8 @@ bank run 9 trial (leaf delay buffers)   routed repair   n/a       n/a       n/a 
 bank run 10 (mirroring, swaps first)    routed repair   +1.3      0         +1.1    0         0      n/a             Repeatable partition build
 top run 22 (tree stage trials)          clock tree      -153.1    n/a       -92.0   n/a       n/a    n/a             Repeatable partition build
 bank run 11 (leaf sizes to BUFx24)      routed repair   -31.9     -920      +0.3    0         n/a    n/a             Repeatable partition build
+make signoff, clean clone (22ea983)     partition s/o   +1.3      0         +1.1    0         0      4,961           Sign-off from a clean checkout
+top run 23 (make signoff, 22ea983)      tree repair     n/a       n/a       n/a     n/a       n/a    n/a             Sign-off from a clean checkout
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The two routed-repair trials of top runs 15 and 19 give the repair's own estimate

@@ -10,58 +10,53 @@ tag SRAM and four data SRAMs.
 
 ![Top level, routed](runs/pictures/hiz_cache_routed.png)
 
-The latest build is the eighth run of `make signoff` ("Sign-off from a clean checkout", eighth run): partition SIGNOFF FAIL on clock slew (72.5 ps at TT on 6 pins) with setup and slew passing, top SIGNOFF OPEN on setup (-96.3 ps), hold, clock slew and port skew, flat timing FAIL. The paragraph below describes the seventh run.
+The design is not signed off. The latest build is the ninth run of `make signoff`, from a clean
+checkout of commit 22ea983 ("Sign-off from a clean checkout", ninth run). The partition gave
+SIGNOFF OPEN, with only its clock slew open (72.5 ps at TT on 6 pins against 60 ps). The top's
+build stopped in the repair after the clock tree (EST-0104), so the top has no layout of the
+current RTL, its sign-off gave SIGNOFF FAIL, and flat timing, scan shift, channels, the top's SLVT
+share and pin tracks could not run. The flow has been mended at that point since, not yet through
+a whole run. The top picture is from an earlier run on the RTL before the two data mends. Every
+miss is listed in `signoff/pending` with its figure.
 
-The RTL is frozen. Both levels are routed to GDS and have been through full
-sign-off runs in both modes. The latest build is the seventh clean-checkout run of
-`make signoff` (commit 9fc5341, "Sign-off from a clean checkout", seventh run,
-3 h 21 min). Its partition was rebuilt differently from the sixth run, whose
-partition (bank run 8) gave SIGNOFF PASS, and gave SIGNOFF FAIL on clock slew at
-TT (62.0 ps on 5 pins against 60 ps) and on one slew pin at SS (0.326 ns). Its
-top (top run 21, with the changes of "Top clock gates and wide leaves") gave
-SIGNOFF FAIL through the partition's result, with setup -37.2 ps on 89 endpoints
-(sixth run: -54.2 ps on 181), hold -5.6 ps at FF on 2 endpoints, clock slew of
-104.1 ps at TT on 7 pins and port-register skew 0.14 ps over its limit at SS.
-Slew at SS now passes. Flat timing reads -44 ps of setup, -4 ps of hold and
-102.6 ps of skew. Every other project check passes. The design is not signed
-off: the misses are listed in `signoff/pending` with their figures, and closing
-them is the next work.
-
-* Closed: the specification and its review, the protocol models, the frozen RTL of
-  both levels, the testbench with its mutant and coverage checks, the constraints of
-  both modes, and the top's DRC, LVS, IR drop, equivalence and RTL check.
-* Open: the partition's clock slew and slew in the seventh run (the flow has
-  been changed for the clock slew since, not yet through sign-off), the top's setup and
-  hold, clock slew and port-register skew, and flat setup, hold and skew (see
-  `signoff/pending`).
-* The layout pictures are those of the fifth run and were not redrawn.
+* Closed: the specification and its review, the protocol models, the RTL of both levels, the
+  testbench with its mutant and coverage checks, the constraints of both modes, and every
+  partition check except clock slew.
+* Open: the top's layout of the current RTL and all its sign-off, flat timing with insertion
+  delay and skew, the partition's clock slew, and the sustained rate with misses above 1%.
 
 ## Targets
 
-| Target | Limit | Measured | Run | Commit |
+Figures from the ninth run unless the row names another. A row with no figure from the ninth
+run gives the eighth run's, which was made on the RTL before the two data mends and is not a
+clean-checkout run.
+
+| Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
-| Quad tests a cycle | at least 2.0 | 2.0000 | bench run `workload` | 1a302fc |
-| Updates a cycle | at least 0.5 | 0.5001 | bench run `workload` | 1a302fc |
-| Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles in every bank, spread 0 | latency per bank script | 1a302fc |
-| Setup at SS, partition | slack at least 0 | +1.0 ps (extracted, sign-off) | Sign-off from a clean checkout, seventh run | 9fc5341 |
-| Hold at SS and FF, partition | slack at least 0 | +27.8 ps SS, +6.3 ps FF (sign-off) | Sign-off from a clean checkout, seventh run | 9fc5341 |
-| Setup at SS, top | slack at least 0 | -37.2 ps on 89 endpoints (sign-off) | Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
-| Hold at SS and FF, top | slack at least 0 | +14.9 ps SS, -5.6 ps FF on 2 endpoints (sign-off) | Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
-| Flat timing, both levels | slack at least 0 | func: setup -44 ps SS with 309 violating endpoints, hold -4 ps FF on 4 | flat timing script, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
-| SLVT share | at most 35% | partition 11.9%, top 15.5% (both routed) | SLVT script, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
-| Partition starting utilization | 54% | 54.3% | utilization script | 2949eb2 |
-| Plain channels | at most 12 um | 12 gaps, none plain and wider than 12 um (routed top) | channel script, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
-| Partition pins on top tracks | every pin | 2,288 of 2,288 (routed top) | pin track script, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
-| Clock insertion delay | at most 595 ps | 443.0 to 545.6 ps at SS across both levels (routed, extracted) | flat timing script, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
-| Skew across the hierarchy | at most 100 ps | 102.6 ps across both levels at SS; port-register skew at the top 45.59 ps SS against 45.45 ps (sign-off) | flat timing script and sign-off, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.267% VDD, 0.221% VSS; top 2.448% VDD, 2.439% VSS | Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
-| Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 24,778 logic cells at sign-off (buffers and ties aside), 32,377 routed with them | Sign-off from a clean checkout, seventh run | 9fc5341 |
-| Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,095 synthesized with `-nofsm`, 40,151 routed with tree and hold buffers | Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
-| Mutants caught | 85% of 30, 70% of 20 in control | top draw 30 of 30, 18 of 20; partition draw 29 of 30, 20 of 20 | Mutant check of the testbench | 49d05fd |
-| Coverage | 90% of lines and branches | top 99.9% and 99.8%, partition 100% and 100% | `make mutants`, `make coverage-bank` | 37a834f |
-| Scan shift | every chain | 4 of 4 partition chains and 20 of 20 top chains on the final netlists | scan shift script, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
-| No control output unknown after reset | every control output | passes | four-state script, Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
-| DRC and LVS | clean | both levels routed without a router marker; the sign-off's DRC deck (258 rules) and LVS pass at both levels | Sign-off from a clean checkout, seventh run (top run 21) | 9fc5341 |
+| Quad tests a cycle | at least 2.0 | 2.0000 in the bench (4% misses, 100-cycle memory, seed 1); 1.9872 to 1.9978 in three other seeds at 4%, 1.9604 to 1.9924 at 5%; 2.0000 in every seed up to 1% | no | bench run `workload`; sustained-rate sweep (section Throughput of the specification) |
+| Updates a cycle | at least 0.5 | 0.5000 in the bench; 0.4974 to 0.4992 in three other seeds at 4% | no | as above |
+| Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles in every bank, spread 0 | yes | latency per bank script, ninth run |
+| Setup at SS, partition | slack at least 0 | +1.3 ps (extracted) | yes | ninth run |
+| Hold at SS and FF, partition | slack at least 0 | +27.7 ps SS, +1.1 ps FF | yes | ninth run |
+| Clock slew, partition | at most 60 ps at TT | 72.5 ps on 6 pins | no | ninth run |
+| Setup at SS, top | slack at least 0 | not measured; -96.3 ps on 600 endpoints in the eighth run | no | ninth run (no layout), eighth run |
+| Hold at SS and FF, top | slack at least 0 | not measured; -13.6 ps FF on 42 endpoints in the eighth run | no | ninth run (no layout), eighth run |
+| Flat timing, both levels | slack at least 0 | not measured; setup -135 ps SS on 891 endpoints, hold -35 ps FF in the eighth run | no | flat timing script |
+| Clock insertion delay | at most 595 ps | not measured; 635.3 ps (u_bank1/issue_key[11]) in the eighth run | no | flat timing script |
+| Skew across the hierarchy | at most 100 ps | not measured; 160.6 ps flat and port-register skew 50.4 ps against 45.45 ps at the top in the eighth run | no | flat timing script and sign-off |
+| SLVT share | at most 35% | partition 11.5%; top not measured (14.3% in the eighth run) | partition yes | SLVT script |
+| Partition starting utilization | 54% | 54.3% inside the frozen outline | yes | utilization script, ninth run |
+| Outline | die 149.904 x 110.160 um and 345.384 x 266.760 um | partition 16,513.4 um2 as frozen; top not laid out (frozen size in the eighth run) | partition yes | sign-off goals and floorplan check |
+| Plain channels | at most 12 um | not measured (none wider in the eighth run) | no | channel script |
+| Partition pins on top tracks | every pin | not measured (2,288 of 2,288 in the eighth run) | no | pin track script |
+| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.256%; top not measured (2.486% in the eighth run) | partition yes | ninth run |
+| Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 33,004 placed and routed | yes | ninth run |
+| Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,068 synthesized | yes | ninth run |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90% in control, partition 96.7% and 100% | yes | ninth run |
+| Coverage | 90% of lines and branches | top 99.7% and 99.5%, partition 99.6% and 99.6% | yes | ninth run |
+| Scan shift | every chain | not run (no top netlist) | no | scan shift script |
+| No control output unknown after reset | every control output | passes | yes | four-state script, ninth run |
+| DRC and LVS | clean | partition: both pass; top not laid out | partition yes | ninth run |
 
 Each run is recorded under `runs/` with its title as given here, and the table of
 runs is there too. The SRAMs and register files have only a typical timing view, so
@@ -83,7 +78,7 @@ protocol models.
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make bank-views` | the partition to GDS, with its LEF, Liberty (SS, TT, FF), netlist and SPEF |
 | `make top-final` | the top to GDS on the partition's views (and the partition first) |
-| `make signoff` | both levels to GDS, the sign-off command at both levels, and the project's checks (3 h 40 min on 15 cores in its last run, a third of it the top's detailed route) |
+| `make signoff` | both levels to GDS, the sign-off command at both levels, and the project's checks (about 3 h 40 min on 15 cores for a whole run, a third of it the top's detailed route) |
 | `make scan-shift`, `four-state`, `flat-timing`, `utilization`, `channels`, `slvt`, `pin-tracks`, `latency-per-bank` | one project check each |
 | `make bumps` | writes the bump feed points of the top's grid into its sign-off configuration |
 
