@@ -580,7 +580,8 @@ follows the clock-gate delay rounds::
 The gate delay rounds insert buffers and legalize them, and the hold repair then
 found the parasitic estimate out of step with the placement. The top's RTL
 changed in the miss tracker and the configuration logic, so the tree and the
-delay rounds differed from the eighth run. An estimate of the placement
-parasitics just before the hold repair let the stage go past that point when it
-was run again on the same database. No run after it reached sign-off, so the
+delay rounds differed from the eighth run. With an estimate of the placement
+parasitics just before the hold repair, the stage ran to its end on the same
+database (setup -58.0 ps and hold +10.0 ps on placement estimates); the later
+stages were not run. No run after it reached sign-off, so the
 top has no layout of the mended RTL.
