@@ -904,7 +904,7 @@ die                                      345.384 x 266.760 um (top level placeme
                                          run 3)
 partition clock tree                     326.9 ps of latency and 56.1 ps of skew at its
                                          own registers at SS (partition sign-off,
-                                         ninth run of make signoff)
+                                         ninth and tenth runs of make signoff)
 top trunk                                263 ps from the pin to the root's output at SS,
                                          71 ps of it the driving cell into the climb to
                                          the arm, with the first trunk of five BUFx16f
@@ -915,8 +915,8 @@ insertion delay, both levels             up to 635.3 ps at SS against the 595 ps
                                          limit, 160.6 ps of skew against 100 ps
                                          (flat timing, eighth run of make signoff,
                                          RTL before the two data mends); not
-                                         measured in the ninth run, which has no
-                                         top layout
+                                         measured in the ninth and tenth runs,
+                                         which have no routed top layout
 partition power                          41.1 mW on the workload (estimate), 0.291%
                                          static drop on VDD and 0.222% on VSS
                                          (partition grid, clock leaves and repair

@@ -105,6 +105,8 @@ top run 22 (tree stage trials)          clock tree      -153.1    n/a       -92.
 bank run 11 (leaf sizes to BUFx24)      routed repair   -31.9     -920      +0.3    0         n/a    n/a             Repeatable partition build
 make signoff, clean clone (22ea983)     partition s/o   +1.3      0         +1.1    0         0      4,961           Sign-off from a clean checkout
 top run 23 (make signoff, 22ea983)      tree repair     n/a       n/a       n/a     n/a       n/a    n/a             Sign-off from a clean checkout
+make signoff, clean clone (048cb35)     partition s/o   +1.3      0         +1.1    0         0      4,961           Sign-off from a clean checkout
+top run 24 (make signoff, 048cb35)      route pass 6    -126.7    n/a       +6.2    0         7      n/a             Sign-off from a clean checkout
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The two routed-repair trials of top runs 15 and 19 give the repair's own estimate

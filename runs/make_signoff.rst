@@ -585,3 +585,49 @@ parasitics just before the hold repair, the stage ran to its end on the same
 database (setup -58.0 ps and hold +10.0 ps on placement estimates); the later
 stages were not run. No run after it reached sign-off, so the
 top has no layout of the mended RTL.
+
+Tenth run
+---------
+
+``make signoff`` (THREADS=6) was started in a fresh clone of commit 048cb35, with
+an empty build folder and an empty HOME, at 15:12, and was not touched while it
+ran. Against the ninth run, this commit estimates the placement parasitics before
+the hold repair of the top's stage after the clock tree; the RTL is that of the
+ninth run.
+
+============================  ==============================================
+Check                         Result
+============================  ==============================================
+Partition build and sign-off  as in the ninth run, figure for figure: SIGNOFF
+                              OPEN on clocks alone (clock slew 72.5 ps at TT
+                              on 6 pins); setup +1.3 ps at SS, hold +27.7 ps
+                              at SS and +1.1 ps at FF, IR drop 0.256%, 33,004
+                              cells, die 16,513.4 um2
+Top, repair after the tree    completed: setup -58.0 ps, hold +10.0 ps on
+                              placement estimates (16:58)
+Top, global route             no overflow; setup -126.7 ps, hold +6.2 ps
+                              (17:40)
+Top, detailed route           14,794 markers after the first pass, 1,870,
+                              1,062, 42, 9 and 7 after the next five (20:23)
+============================  ==============================================
+
+The partition reached its views at 16:26 and its sign-off ended at about 17:15.
+The top's stages up to the tree repair repeated the ninth run's figures, and the
+tree repair now ran to its end. The detailed route took 38 to 41 minutes for
+each of its first three passes on 14 threads, and about 10 to 18 minutes for
+each later pass. The markers left after the fifth pass were shorts
+between top nets and the obstructions of ``u_bank0`` and ``u_bank2`` on M5 and
+M6, and spacing on M3 to M5.
+
+The paths at global route were read on the same stage rebuilt from the ninth
+run's database with four threads, which gave the same setup and hold figures.
+The worst path ran from the miss tracker's state
+(``u_memory.u_tracker.state[40]``) to the AXI manager's error quad register
+(``u_memory.u_axi.error_quad[13]``): 930 ps of data, of which about 280 ps
+was a chain of four wire buffers. The tracker's cells have their centre at
+(255, 132) um, the AXI manager's at (171, 209) um, and the chain's last buffer
+stood at (192, 2) um. Of the 106 endpoints that still failed after the repair
+at global route, 56 started in ``u_memory`` and 37 in ``u_request_crossbar``;
+34 of the 106 were clock-gate enables. The crossbar's update data registers
+reach all four partitions, and ``u_bank0/upd_data[102]`` missed by 68.6 ps.
+The top's registers are clocked about 600 ps after the clock pin at SS.

@@ -10,14 +10,14 @@ tag SRAM and four data SRAMs.
 
 ![Top level, routed](runs/pictures/hiz_cache_routed.png)
 
-The design is not signed off. The latest build is the ninth run of `make signoff`, from a clean
-checkout of commit 22ea983 ("Sign-off from a clean checkout", ninth run). The partition gave
-SIGNOFF OPEN, with only its clock slew open (72.5 ps at TT on 6 pins against 60 ps). The top's
-build stopped in the repair after the clock tree (EST-0104), so the top has no layout of the
-current RTL, its sign-off gave SIGNOFF FAIL, and flat timing, scan shift, channels, the top's SLVT
-share and pin tracks could not run. The flow has been mended at that point since, not yet through
-a whole run. The top picture is from an earlier run on the RTL before the two data mends. Every
-miss is listed in `signoff/pending` with its figure.
+The design is not signed off. The latest build is the tenth run of `make signoff`, from a clean
+checkout of commit 048cb35 ("Sign-off from a clean checkout", tenth run). The partition gave
+SIGNOFF OPEN, with only its clock slew open (72.5 ps at TT on 6 pins against 60 ps), as in the
+ninth run. The top of the current RTL passed its repair after the clock tree and global route
+without overflow (setup -126.7 ps, hold +6.2 ps), and its detailed route was still clearing its
+last 7 markers when this table was written, so the top has no signed-off layout of the current
+RTL and no top figure after global route is given here. The top picture is from an earlier run on
+the RTL before the two data mends. Every miss is listed in `signoff/pending` with its figure.
 
 * Closed: the specification and its review, the protocol models, the RTL of both levels, the
   testbench with its mutant and coverage checks, the constraints of both modes, and every
@@ -27,36 +27,36 @@ miss is listed in `signoff/pending` with its figure.
 
 ## Targets
 
-Figures from the ninth run unless the row names another. A row with no figure from the ninth
-run gives the eighth run's, which was made on the RTL before the two data mends and is not a
-clean-checkout run.
+Figures from the tenth run unless the row names another; its partition repeated the ninth run's
+figures. A top row with no routed figure from the tenth run gives the eighth run's, which was made
+on the RTL before the two data mends and is not a clean-checkout run.
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
 | Quad tests a cycle | at least 2.0 | 2.0000 in the bench (4% misses, 100-cycle memory, seed 1); 1.9872 to 1.9978 in three other seeds at 4%, 1.9604 to 1.9924 at 5%; 2.0000 in every seed up to 1% | no | bench run `workload`; sustained-rate sweep (section Throughput of the specification) |
 | Updates a cycle | at least 0.5 | 0.5000 in the bench; 0.4974 to 0.4992 in three other seeds at 4% | no | as above |
-| Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles in every bank, spread 0 | yes | latency per bank script, ninth run |
-| Setup at SS, partition | slack at least 0 | +1.3 ps (extracted) | yes | ninth run |
-| Hold at SS and FF, partition | slack at least 0 | +27.7 ps SS, +1.1 ps FF | yes | ninth run |
-| Clock slew, partition | at most 60 ps at TT | 72.5 ps on 6 pins | no | ninth run |
-| Setup at SS, top | slack at least 0 | not measured; -96.3 ps on 600 endpoints in the eighth run | no | ninth run (no layout), eighth run |
-| Hold at SS and FF, top | slack at least 0 | not measured; -13.6 ps FF on 42 endpoints in the eighth run | no | ninth run (no layout), eighth run |
+| Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles in every bank, spread 0 | yes | latency per bank script, ninth run (not reached in the tenth) |
+| Setup at SS, partition | slack at least 0 | +1.3 ps (extracted) | yes | tenth run |
+| Hold at SS and FF, partition | slack at least 0 | +27.7 ps SS, +1.1 ps FF | yes | tenth run |
+| Clock slew, partition | at most 60 ps at TT | 72.5 ps on 6 pins | no | tenth run |
+| Setup at SS, top | slack at least 0 | -126.7 ps at global route (no extracted figure); -96.3 ps on 600 endpoints extracted in the eighth run | no | tenth run (global route), eighth run |
+| Hold at SS and FF, top | slack at least 0 | +6.2 ps at global route (no extracted figure); -13.6 ps FF on 42 endpoints in the eighth run | no | tenth run (global route), eighth run |
 | Flat timing, both levels | slack at least 0 | not measured; setup -135 ps SS on 891 endpoints, hold -35 ps FF in the eighth run | no | flat timing script |
 | Clock insertion delay | at most 595 ps | not measured; 635.3 ps (u_bank1/issue_key[11]) in the eighth run | no | flat timing script |
 | Skew across the hierarchy | at most 100 ps | not measured; 160.6 ps flat and port-register skew 50.4 ps against 45.45 ps at the top in the eighth run | no | flat timing script and sign-off |
 | SLVT share | at most 35% | partition 11.5%; top not measured (14.3% in the eighth run) | partition yes | SLVT script |
-| Partition starting utilization | 54% | 54.3% inside the frozen outline | yes | utilization script, ninth run |
+| Partition starting utilization | 54% | 54.3% inside the frozen outline | yes | utilization script, ninth run (not reached in the tenth) |
 | Outline | die 149.904 x 110.160 um and 345.384 x 266.760 um | partition 16,513.4 um2 as frozen; top not laid out (frozen size in the eighth run) | partition yes | sign-off goals and floorplan check |
 | Plain channels | at most 12 um | not measured (none wider in the eighth run) | no | channel script |
 | Partition pins on top tracks | every pin | not measured (2,288 of 2,288 in the eighth run) | no | pin track script |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.256%; top not measured (2.486% in the eighth run) | partition yes | ninth run |
-| Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 33,004 placed and routed | yes | ninth run |
-| Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,068 synthesized | yes | ninth run |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90% in control, partition 96.7% and 100% | yes | ninth run |
-| Coverage | 90% of lines and branches | top 99.7% and 99.5%, partition 99.6% and 99.6% | yes | ninth run |
+| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.256%; top not measured (2.486% in the eighth run) | partition yes | tenth run |
+| Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 33,004 placed and routed | yes | tenth run |
+| Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,068 synthesized, 34,053 placed | yes | tenth run |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90% in control (ninth run), partition 96.7% and 100% (tenth run) | yes | ninth and tenth runs |
+| Coverage | 90% of lines and branches | top 99.7% and 99.5% (ninth run), partition 99.6% and 99.6% | yes | ninth and tenth runs |
 | Scan shift | every chain | not run (no top netlist) | no | scan shift script |
-| No control output unknown after reset | every control output | passes | yes | four-state script, ninth run |
-| DRC and LVS | clean | partition: both pass; top not laid out | partition yes | ninth run |
+| No control output unknown after reset | every control output | passes | yes | four-state script, ninth run (not reached in the tenth) |
+| DRC and LVS | clean | partition: both pass; top not routed to the end | partition yes | tenth run |
 
 Each run is recorded under `runs/` with its title as given here, and the table of
 runs is there too. The SRAMs and register files have only a typical timing view, so
