@@ -230,7 +230,6 @@ module hiz_miss_tracker
   logic                   response_accept;
   logic                   error_pending;
   logic [3:0]             error_id;
-  logic [QUAD_ADDR_W-1:0] lookup_quad_of_id;
 
   assign read_valid = request_valid;
   assign request_taken = request_valid && read_ready;
@@ -242,9 +241,6 @@ module hiz_miss_tracker
     read_select = |read_waiting && !error_pending && (!request_valid || request_taken);
     read_select_id = pick_from(read_waiting, read_pointer);
   end
-
-  // Share the address lookup between the read selection and the error report
-  assign lookup_quad_of_id = quad_of(quad, error_pending ? error_id : read_select_id);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -263,7 +259,7 @@ module hiz_miss_tracker
   always_ff @(posedge core_clk) begin
     if (read_select) begin
       request_id <= read_select_id;
-      request_quad <= lookup_quad_of_id;
+      request_quad <= quad_of(quad, read_select_id);
     end
   end
 
@@ -291,7 +287,9 @@ module hiz_miss_tracker
   end
 
   assign read_error_valid = error_pending;
-  assign read_error_quad = lookup_quad_of_id;
+  // The error report has an address lookup of its own, so that the read selection's priority logic does not
+  // reach the AXI manager's error register.
+  assign read_error_quad = quad_of(quad, error_id);
 
   // Select a fill for a bank with a free place
   logic [3:0]         send_pointer;
