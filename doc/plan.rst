@@ -568,7 +568,10 @@ The clock pin is at the south-west corner, where the GPU's clock spine ends. A
 trunk runs from it to a root at the centre, first north over the south-west
 partition on M7 and then east through the horizontal arm, buffered in the arm. All
 sinks hang from the root: the four partition clock pins at their inner corners,
-which are all about 35 um from it, the top's flops and the register files. Nothing
+which are all about 40 um from it, the top's flops and the register files. Each
+partition clock pin has a BUFx24 of its own beside the root and a net that reaches
+that pin alone, because on one shared net the router chained the four pins and
+took about 125 um of M3 and M4 to reach the fourth. Nothing
 taps the trunk before the root, so the near bank is not early. The SRAMs' and
 register files' clock pins are on the register tree and not on a separate macro
 tree, to avoid hold misses at their inputs.
@@ -610,7 +613,11 @@ leaf below a clock gate whose registers spread over more than 50 um of width and
 height together, and over at least 10 um each way, is cut in two along its longer
 side, and a copy of its buffer on the same input drives the far half. One such
 leaf, 43 by 50 um, gave its far registers 102 ps of clock slew at TT once routed
-(top run 19). The
+(top run 19). An inner buffer of the tree, one that drives other buffers,
+whose loads reach more than 50 um from it keeps the loads within 40 um, and a
+copy of it on the same input drives the rest from their centre, because one such
+buffer drove 15 buffers over 100 um of the arm and its far leaf clocked the miss
+tracker about 80 ps after its neighbours once routed. The
 tree builder gives each clock gate's branch a tree of its own and does not
 balance the branches, which left the top's registers 200 ps apart. A long-wire
 buffer that the clock-net repair leaves in the register branch is tapped one

@@ -181,7 +181,12 @@ for {set stop 0} {$stop < $stops} {incr stop} {
 set root_net [trunk_buffer clock_root BUFx24_ASAP7_75t_L [expr {$centre_x - 2.0}] $centre_y $net]
 puts "Trunk of $stops buffers and the root"
 
-# Hang the partitions on the root and the top's registers on a branch of their own
+# Hang each partition on a buffer of its own beside the root, and the top's registers on a branch of their own
+# With the four partition pins on the root's net, the router chained them in one tree: the wire to u_bank1 ran
+# west to u_bank2's pin, east along the north arm on M4 and M3 and south to u_bank1, about 125 um for a pin 45 um
+# from the root. Its slew at the pin read 372 ps at FF and its arrival 88 ps after u_bank0's, and u_bank1's
+# registers set the flat insertion delay and skew and took the flat hold misses. Each pin now has a net of its own
+# from a buffer beside the root, on the side of its partition.
 # The branch starts at a buffer beside the root, so that its delay chain can be set after the tree is built.
 set branch_net [trunk_buffer clock_top_branch BUFx12f_ASAP7_75t_L [expr {$centre_x + 2.0}] $centre_y $root_net]
 set regfile_clock_pins {}
@@ -190,7 +195,12 @@ foreach iterm $sinks {
   set master [[$iterm getInst] getMaster]
   $iterm disconnect
   if {[$master getName] eq "hiz_bank"} {
-    $iterm connect $root_net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set side_x [expr {$pin_x > $centre_x * $dbu ? 5.0 : -5.0}]
+    set side_y [expr {$pin_y > $centre_y * $dbu ? 2.0 : -2.0}]
+    set bank_net [trunk_buffer clock_[[$iterm getInst] getName] BUFx24_ASAP7_75t_L [expr {$centre_x + $side_x}] \
+      [expr {$centre_y + $side_y}] $root_net]
+    $iterm connect $bank_net
     lappend bank_clock_pins $iterm
   } elseif {[$master getName] eq "fakeregfile_64x64"} {
     lappend regfile_clock_pins $iterm
@@ -198,7 +208,7 @@ foreach iterm $sinks {
     $iterm connect $branch_net
   }
 }
-puts "Partition clock pins on the root: [llength $bank_clock_pins]; register file clock pins held: [llength $regfile_clock_pins]"
+puts "Partition clock pins on buffers beside the root: [llength $bank_clock_pins]; register file clock pins held: [llength $regfile_clock_pins]"
 
 # List the clock nets that need trees: the top branch, the fabric clock and every gated net
 set tree_nets [list [$branch_net getName] fabric_clk]
@@ -401,6 +411,64 @@ foreach net [$block getNets] {
   incr leaf_copies
 }
 puts "Leaf buffer copies: $leaf_copies"
+
+# Give the far loads of each wide inner buffer of the tree a copy of that buffer
+# The tree builder left one level-2 buffer of the top branch driving 15 buffers over 100 um of the arm. Its far
+# leaf clocked the miss tracker 118 ps after that buffer at SS, about 80 ps later than its neighbours, and the
+# tracker's read selection missed setup by that skew. An inner buffer, one that drives other buffers, whose loads
+# reach more than 50 um from it keeps the loads within 40 um, and a copy with the same input drives the rest from
+# their centre, so that both groups stay at the same depth of the tree. Only the tree builder's buffers are
+# copied; the trunk, which reaches the partitions, is not.
+set inner_reach [expr {50 * $dbu}]
+set inner_keep [expr {40 * $dbu}]
+set inner_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2 || ![string match clkbuf_* [$driver getName]]} continue
+  set inner 0
+  foreach iterm $loads {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set inner 1 }
+  }
+  if {!$inner} continue
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  set near {}
+  set far {}
+  set reach 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set reach [expr {max($reach, $distance)}]
+    if {$distance <= $inner_keep} { lappend near $iterm } else { lappend far [list $x $y $iterm] }
+  }
+  if {$reach <= $inner_reach || ![llength $near] || ![llength $far]} continue
+  set far_x [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 0}]] / [llength $far]}]
+  set far_y [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / [llength $far]}]
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_far]
+  $copy setLocation $far_x $far_y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block [$driver getName]_far_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  foreach point $far {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  puts [format "%s: %d loads within %.0f um kept, %d reaching %.1f um moved to a copy" [$driver getName] \
+    [llength $near] [expr {$inner_keep / double($dbu)}] [llength $far] [expr {$reach / double($dbu)}]]
+  incr inner_copies
+}
+puts "Inner buffer copies: $inner_copies"
 detailed_placement
 global_connect
 
