@@ -109,10 +109,12 @@ make signoff, clean clone (048cb35)     partition s/o   +1.3      0         +1.1
 top run 24 (make signoff, 048cb35)      route pass 6    -126.7    n/a       +6.2    0         7      n/a             Sign-off from a clean checkout
 make signoff (3a23ce1, tenth folder)    sign-off        -106.8    -701.7    -4.4    0         0      6,111           Sign-off from a clean checkout
 bank trial 1 (SRAM clock buffers)       routed, final   +0.6      0         +0.8    0         0      n/a             Partition clock slew
+top trial 1 (pins, error lookup)        global route    -7.2      -8.4      +4.7    0         n/a    n/a             Top clock pins and the error lookup
+top trial 2 (routed repair, run 11)     repair, stop    -47.2     n/a       +5.0    n/a       n/a    n/a             Top clock pins and the error lookup
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
-The two routed-repair trials of top runs 15 and 19 give the repair's own estimate
-before its route, which neither finished.
+The routed-repair trials of top runs 15 and 19 and top trial 2 give the repair's
+own estimate before its route, which none of them finished.
 
 The layout pictures of the latest runs are in the pictures folder beside this
 page.
