@@ -13,8 +13,8 @@ tag SRAM and four data SRAMs.
 The design is not signed off. The latest build is the eleventh run of `make signoff`, made at
 commit 3a23ce1 on the build folder of the tenth run, whose stages up to the top's global route
 had unchanged inputs ("Sign-off from a clean checkout", eleventh run). Later commits change
-documents, records, a comment of the top's route stage and the partition's clock tree (see
-below). The partition gave SIGNOFF OPEN, with only its clock slew open (72.5 ps at TT on 6 pins
+documents, records, a comment of the top's route stage, the partition's clock tree, the miss
+tracker's error lookup and the top's clock tree (see below). The partition gave SIGNOFF OPEN, with only its clock slew open (72.5 ps at TT on 6 pins
 against 60 ps). The top routed with no marker and met every check except its timing (setup
 -106.8 ps at SS on 52 endpoints, hold -4.4 ps at FF on 16) and the level check, which waits on
 the partition. Flat timing misses setup, hold, insertion delay and skew. Every miss is listed in
@@ -24,6 +24,13 @@ The partition's clock tree now gives each SRAM clock pin a buffer of its own. Th
 out once, on 4 threads from the clock tree onwards ("Partition clock slew", trial 1), and there it
 gave 41.3 ps of worst register clock slew at TT with setup +0.6 ps and hold +0.8 ps. It has not yet
 been through `make signoff`, so the table below is of the partition without it.
+
+At the top, the miss tracker's error report now has an address lookup of its own, each partition
+clock pin has a buffer of its own beside the root, and a tree buffer whose loads reach beyond 50 um
+gives its far loads to a copy ("Top clock pins and the error lookup"). A trial from synthesis to
+global route, on 4 threads with the eleventh run's partition views, read -7.2 ps of setup and
++4.7 ps of hold at SS at global route, against -126.7 ps and +6.2 ps in the eleventh run. These
+changes have not yet been routed.
 
 * Closed: the specification and its review, the protocol models, the RTL of both levels, the
   testbench with its mutant and coverage checks, the constraints of both modes, every partition
