@@ -116,7 +116,7 @@ partitions' pins on the top's tracks and the latency of every bank.
 | `tb/` | the self-checking testbench, its reference model, and the scan and four-state benches |
 | `model/` | the Murphi protocol models |
 | `constraints/` | constraints by level and mode (`func`, `shift`) |
-| `flow/` | ORFS synthesis settings and the OpenROAD stages of both levels |
+| `flow/` | ORFS synthesis settings and the OpenROAD stages of both levels; `flow/eco/` holds the routed top repair, a trial outside make and CI that runs on the tree at commit 91f51c1 ("Top clock pins and the error lookup", trial 2) |
 | `scripts/` | the project's checks, `make signoff` and the bump generator |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | the specification, the interface, the design review and the protocol models |
