@@ -680,3 +680,41 @@ slack and levels open. The tenth run had stopped in the top's pass 8 at 7
 markers; the route of this run shows that pass clearing the last 2. The worst
 setup path is the one that global route showed: the miss tracker and the AXI
 manager are placed about 160 um apart across the arms.
+
+Twelfth run
+-----------
+
+A fresh clone of commit 46761ba was made at 04:31 with an empty HOME, and
+``make bank-views`` built the partition in it, with a buffer for each SRAM clock pin
+(b41952e). The clone was then brought to 5957050 and ``make top-synth`` synthesized
+the top, and then to e419086, where ``make signoff`` (THREADS=6) started at 05:56.
+Every stage that it found built had inputs of the same content, so make kept them.
+The partition's sign-off inside the run failed on one item: nothing failed under
+the pending row ``hiz_bank:clocks`` any more. The row was removed (92c024b), and the
+partition's sign-off was run again in the same clone with ``--record`` while the
+top's detailed route ran, so that the top's level check reads it.
+
+============================  ==============================================
+Check                         Result
+============================  ==============================================
+Partition, detailed route     no marker, in 3,765 s on 12 threads
+Partition, routed repair      setup +0.6 ps, hold +2.5 ps after pass 1
+Partition sign-off            SIGNOFF PASS, 27 checks passed (second run);
+                              the first failed only on the stale row
+Partition figures             setup +0.6 ps at SS, hold +31.1 ps SS and
+                              +2.5 ps FF, clock slew 41.3 ps at TT, skew
+                              58.1 ps, latency 325.4 ps at SS, IR drop
+                              0.258%, 32,950 cells placed
+Top, global route             setup -36.8 ps, hold -11.7 ps at FF
+============================  ==============================================
+
+At global route the worst setup paths run from the update port's ``upd_valid``
+to two clock gate enables (-36.8 ps and -23.1 ps). The worst hold path runs
+from the miss tracker's ``quad[167]`` to the fill sender's ``read_quad[7]``. Its
+capturing register is clocked 110 ps after the launching one at FF: the copy
+that the tree stage made of ``clkbuf_3_1_0_clock_top_branch_net`` for its far
+loads sits about 100 um from that buffer, and the wire to it took 51.8 ps. The
+copy's clock gate, ``_55104__group3``, took 76.9 ps more. The hold repair at
+global route had left every endpoint at 8 ps or more. The slew and antenna
+repairs that follow it, with their incremental routes, left this path at
+-11.7 ps; which of their changes moved it was not traced.

@@ -10,46 +10,42 @@ tag SRAM and four data SRAMs.
 
 ![Top level, routed](runs/pictures/hiz_cache_routed.png)
 
-The design is not signed off. The latest build is the eleventh run of `make signoff`, made at
-commit 3a23ce1 on the build folder of the tenth run, whose stages up to the top's global route
-had unchanged inputs ("Sign-off from a clean checkout", eleventh run). Later commits change
-documents, records, a comment of the top's route stage, the partition's clock tree, the miss
-tracker's error lookup and the top's clock tree (see below). The partition gave SIGNOFF OPEN, with only its clock slew open (72.5 ps at TT on 6 pins
-against 60 ps). The top routed with no marker and met every check except its timing (setup
--106.8 ps at SS on 52 endpoints, hold -4.4 ps at FF on 16) and the level check, which waits on
-the partition. Flat timing misses setup, hold, insertion delay and skew. Every miss is listed in
+The design is not signed off. The partition is: the twelfth run of `make signoff`, in a fresh
+clone at commit e419086 with an empty HOME, built it with a buffer for each SRAM clock pin, and
+its sign-off gave SIGNOFF PASS once the row of its clock slew, which nothing failed any more,
+was removed from the pending list (41.3 ps of worst register clock slew at TT against 60 ps;
+"Sign-off from a clean checkout", twelfth run). The top of that run is still being built. Until
+it is, the top's figures below are the eleventh run's (commit 3a23ce1): it routed with no marker
+and met every check except its timing (setup -106.8 ps at SS on 52 endpoints, hold -4.4 ps at FF
+on 16), and flat timing missed setup, hold, insertion delay and skew. Every miss is listed in
 `signoff/pending` with its figure.
 
-The partition's clock tree now gives each SRAM clock pin a buffer of its own. That change was laid
-out once, on 4 threads from the clock tree onwards ("Partition clock slew", trial 1), and there it
-gave 41.3 ps of worst register clock slew at TT with setup +0.6 ps and hold +0.8 ps. It has not yet
-been through `make signoff`, so the table below is of the partition without it.
-
-At the top, the miss tracker's error report now has an address lookup of its own, each partition
-clock pin has a buffer of its own beside the root, and a tree buffer whose loads reach beyond 50 um
-gives its far loads to a copy ("Top clock pins and the error lookup"). A trial from synthesis to
-global route, on 4 threads with the eleventh run's partition views, read -7.2 ps of setup and
-+4.7 ps of hold at SS at global route, against -126.7 ps and +6.2 ps in the eleventh run. These
-changes have not yet been routed.
+Since the eleventh run the miss tracker's error report has an address lookup of its own, each
+partition clock pin has a buffer of its own beside the root, and a tree buffer whose loads reach
+beyond 50 um gives its far loads to a copy ("Top clock pins and the error lookup"). A trial from
+synthesis to global route, on 4 threads with the eleventh run's partition views, read -7.2 ps of
+setup and +4.7 ps of hold at SS at global route, against -126.7 ps and +6.2 ps in the eleventh
+run. The twelfth run's top, with the new partition, read -36.8 ps of setup and -11.7 ps of hold
+at FF at global route.
 
 * Closed: the specification and its review, the protocol models, the RTL of both levels, the
-  testbench with its mutant and coverage checks, the constraints of both modes, every partition
-  check except clock slew, and every top check except slack and the level check.
-* Open: the top's setup and hold, flat timing with insertion delay and skew, the partition's clock
-  slew, and the sustained rate with misses above 1%.
+  testbench with its mutant and coverage checks, the constraints of both modes, the partition's
+  sign-off, and every top check of the eleventh run except slack.
+* Open: the top's setup and hold, flat timing with insertion delay and skew, and the sustained
+  rate with misses above 1%.
 
 ## Targets
 
-Figures from the eleventh run unless the row names another.
+Figures from the eleventh run unless the row names another; the twelfth run's partition rows are its sign-off with the pending list of commit 92c024b.
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
 | Quad tests a cycle | at least 2.0 | 2.0000 in the bench (4% misses, 100-cycle memory, seed 1); 1.9872 to 1.9978 in three other seeds at 4%, 1.9604 to 1.9924 at 5%; 2.0000 in every seed up to 1% | no | bench run `workload`; sustained-rate sweep (section Throughput of the specification) |
 | Updates a cycle | at least 0.5 | 0.5000 in the bench; 0.4974 to 0.4992 in three other seeds at 4% | no | as above |
 | Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles in every bank, spread 0 | yes | latency per bank script |
-| Setup at SS, partition | slack at least 0 | +1.3 ps (extracted) | yes | eleventh run |
-| Hold at SS and FF, partition | slack at least 0 | +27.7 ps SS, +1.1 ps FF | yes | eleventh run |
-| Clock slew, partition | at most 60 ps at TT | 72.5 ps on 6 pins; 41.3 ps with the SRAM clock buffers (trial, estimate on 4 threads) | no | eleventh run; "Partition clock slew", trial 1 |
+| Setup at SS, partition | slack at least 0 | +0.6 ps (extracted) | yes | twelfth run |
+| Hold at SS and FF, partition | slack at least 0 | +31.1 ps SS, +2.5 ps FF | yes | twelfth run |
+| Clock slew, partition | at most 60 ps at TT | 41.3 ps | yes | twelfth run |
 | Setup at SS, top | slack at least 0 | -106.8 ps on 52 of 16,343 endpoints (extracted); output setup -1.3 ps on scan_out[12] | no | eleventh run |
 | Hold at SS and FF, top | slack at least 0 | +17.1 ps SS, -4.4 ps FF on 16 endpoints | no | eleventh run |
 | Flat timing, both levels | slack at least 0 | setup -107 ps SS on 344 endpoints, hold -26 ps FF on 461 | no | flat timing script |
@@ -60,8 +56,8 @@ Figures from the eleventh run unless the row names another.
 | Outline | die 149.904 x 110.160 um and 345.384 x 266.760 um | 16,513.4 um2 and 92,134.6 um2 as frozen | yes | sign-off goals and floorplan check |
 | Plain channels | at most 12 um | none wider (12 gaps) | yes | channel script |
 | Partition pins on top tracks | every pin | 2,288 of 2,288 | yes | pin track script |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | top 2.463%, partition 0.256% | yes | eleventh run |
-| Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 33,004 placed and routed | yes | eleventh run |
+| Static IR drop | 3% (2.5% top, 0.5% partition) | top 2.463% (eleventh run), partition 0.258% | yes | eleventh run, twelfth run |
+| Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 32,950 placed and routed | yes | twelfth run |
 | Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,068 synthesized, 40,352 placed and routed | yes | eleventh run |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90% in control, partition 96.7% and 100% | yes | eleventh run |
 | Coverage | 90% of lines and branches | top 99.7% and 99.5%, partition 99.6% and 99.6% | yes | eleventh run |
