@@ -64,6 +64,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_overflow_repaired.rpt
 
+# Repair hold once more on the routes that the slew repair left
+# In the twelfth make signoff the hold repair above left every endpoint at 8 ps or more, and after the slew
+# repair and its reroute the stage ended at -11.7 ps at FF, from the miss tracker to the fill sender.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 # Check antennas by the technology's rules
 repair_antennas
 check_antennas
