@@ -85,7 +85,7 @@ protocol models.
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make bank-views` | the partition to GDS, with its LEF, Liberty (SS, TT, FF), netlist and SPEF |
 | `make top-final` | the top to GDS on the partition's views (and the partition first) |
-| `make signoff` | both levels to GDS, the sign-off command at both levels, and the project's checks (about 3 h 40 min on 15 cores for a whole run, a third of it the top's detailed route) |
+| `make signoff` | both levels to GDS, the sign-off command at both levels, and the project's checks (about 7 h on 15 cores for a whole run: in the twelfth run the partition to its views took 1 h 25 min, the top to global route 50 min, and the top's detailed route over 2 h 50 min before its fourth pass ended) |
 | `make scan-shift`, `four-state`, `flat-timing`, `utilization`, `channels`, `slvt`, `pin-tracks`, `latency-per-bank` | one project check each |
 | `make bumps` | writes the bump feed points of the top's grid into its sign-off configuration |
 
