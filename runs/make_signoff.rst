@@ -706,6 +706,20 @@ Partition figures             setup +0.6 ps at SS, hold +31.1 ps SS and
                               58.1 ps, latency 325.4 ps at SS, IR drop
                               0.258%, 32,950 cells placed
 Top, global route             setup -36.8 ps, hold -11.7 ps at FF
+Top, detailed route           14,757, 2,085, 1,409, 41, 3, 2, 1 and 0
+                              markers over passes 0 to 7, in 3 h 14 min on
+                              14 threads (09:58)
+Top, final database           extracted setup -60.4 ps, hold -8.7 ps
+Top sign-off                  slack OPEN under its pending row (below);
+                              clocks, LVS, IR drop, routing, mutants and
+                              the other checks pass (DRC: see below)
+Flat timing                   FAIL: func SS setup -60 ps on 47 endpoints,
+                              func FF hold -8 ps on 6; shift meets both;
+                              insertion 473.0 to 563.0 ps, skew 89.9 ps
+Scan shift, four-state        PASS
+Utilization, channels         PASS; 54.3%, no plain channel over 12 um
+SLVT, pin tracks              PASS; 11.6% and 14.2%, 2,288 of 2,288 pins
+Latency per bank              PASS: 9 cycles in every bank
 ============================  ==============================================
 
 At global route the worst setup paths run from the update port's ``upd_valid``
@@ -718,3 +732,23 @@ copy's clock gate, ``_55104__group3``, took 76.9 ps more. The hold repair at
 global route had left every endpoint at 8 ps or more. The slew and antenna
 repairs that follow it, with their incremental routes, left this path at
 -11.7 ps; which of their changes moved it was not traced.
+
+The top's timing items that are open:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.06035 ns (at least 0), u_memory.u_tracker.search_quad[14]$_DFFE_PP_/QN
+        to u_memory.u_evict_buffer.match[23]$_DFFE_PP_/D; 40 of 16348 endpoints miss, by 0.3856 ns in all
+   fail hold/func/FF: -0.007738 ns (at least 0), u_memory.u_tracker.quad[167]$_DFFE_PP_/QN
+        to u_memory.u_fill_sender.read_quad[7]$_DFFE_PP_/D; 4 of 16276 endpoints miss, by 0.009465 ns in all
+   fail hold/shift/FF: the same path, 4 of 16271 endpoints
+
+The partition clock pin buffers brought the flat clock tree inside its limits:
+the insertion delay fell from 643.2 to 563.0 ps and the skew from 153.1 to
+89.9 ps, and flat hold at FF from -26 ps on 461 endpoints to -8 ps on 6. The
+worst setup path of the eleventh run, through the tracker's shared lookup, is
+gone. The worst hold path is the one that global route showed. The second hold
+repair at global route (ee4455b) is not in this run. The upd_valid paths to two
+clock gate enables, -39.5 ps and -14.2 ps in the final stage's report, missed in
+the eleventh run too (-20.5 ps). ``make signoff`` itself reports failed steps:
+the partition's first sign-off (the stale row) and flat timing.

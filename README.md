@@ -10,33 +10,33 @@ tag SRAM and four data SRAMs.
 
 ![Top level, routed](runs/pictures/hiz_cache_routed.png)
 
-The design is not signed off. The partition is: the twelfth run of `make signoff`, in a fresh
-clone at commit e419086 with an empty HOME, built it with a buffer for each SRAM clock pin, and
-its sign-off gave SIGNOFF PASS once the row of its clock slew, which nothing failed any more,
-was removed from the pending list (41.3 ps of worst register clock slew at TT against 60 ps;
-"Sign-off from a clean checkout", twelfth run). The top of that run is still being built. Until
-it is, the top's figures below are the eleventh run's (commit 3a23ce1): it routed with no marker
-and met every check except its timing (setup -106.8 ps at SS on 52 endpoints, hold -4.4 ps at FF
-on 16), and flat timing missed setup, hold, insertion delay and skew. Every miss is listed in
-`signoff/pending` with its figure.
+The design is not signed off. The latest build is the twelfth run of `make signoff`, in a fresh
+clone at commit e419086 with an empty HOME ("Sign-off from a clean checkout", twelfth run). The
+partition's stages and the top's synthesis were built in that clone by make just before, from
+inputs of the same content, and kept. The partition gave SIGNOFF PASS once the row of its clock
+slew, which nothing failed any more, was removed from the pending list and its sign-off was run
+again (41.3 ps of worst register clock slew at TT against 60 ps). The top routed with no marker.
+Its sign-off misses timing: setup -60.4 ps at SS on 40 endpoints, and hold -7.7 ps at FF on 4.
+Flat timing now meets the insertion delay (563.0 ps against 595 ps) and the skew (89.9 ps against
+100 ps), and misses setup (-60 ps at SS on 47 endpoints) and hold (-8 ps at FF on 6). Every miss
+is listed in `signoff/pending` with its figure.
 
 Since the eleventh run the miss tracker's error report has an address lookup of its own, each
 partition clock pin has a buffer of its own beside the root, and a tree buffer whose loads reach
-beyond 50 um gives its far loads to a copy ("Top clock pins and the error lookup"). A trial from
-synthesis to global route, on 4 threads with the eleventh run's partition views, read -7.2 ps of
-setup and +4.7 ps of hold at SS at global route, against -126.7 ps and +6.2 ps in the eleventh
-run. The twelfth run's top, with the new partition, read -36.8 ps of setup and -11.7 ps of hold
-at FF at global route.
+beyond 50 um gives its far loads to a copy ("Top clock pins and the error lookup"). These are in
+the twelfth run. A later commit, ee4455b, repairs hold a second time at the end of the top's
+global route. On the twelfth run's tree database that stage then ends at +8.0 ps of hold instead
+of -11.7 ps, on the path that misses hold at sign-off. That change has not been routed.
 
 * Closed: the specification and its review, the protocol models, the RTL of both levels, the
   testbench with its mutant and coverage checks, the constraints of both modes, the partition's
-  sign-off, and every top check of the eleventh run except slack.
-* Open: the top's setup and hold, flat timing with insertion delay and skew, and the sustained
-  rate with misses above 1%.
+  sign-off, every top check except slack, and the clock insertion delay and skew across both
+  levels.
+* Open: the top's setup and hold, flat setup and hold, and the sustained rate with misses above 1%.
 
 ## Targets
 
-Figures from the eleventh run unless the row names another; the twelfth run's partition rows are its sign-off with the pending list of commit 92c024b.
+Figures from the twelfth run unless the row names another; the partition's are from its second sign-off in that run, with the pending list of commit 92c024b.
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
@@ -46,19 +46,19 @@ Figures from the eleventh run unless the row names another; the twelfth run's pa
 | Setup at SS, partition | slack at least 0 | +0.6 ps (extracted) | yes | twelfth run |
 | Hold at SS and FF, partition | slack at least 0 | +31.1 ps SS, +2.5 ps FF | yes | twelfth run |
 | Clock slew, partition | at most 60 ps at TT | 41.3 ps | yes | twelfth run |
-| Setup at SS, top | slack at least 0 | -106.8 ps on 52 of 16,343 endpoints (extracted); output setup -1.3 ps on scan_out[12] | no | eleventh run |
-| Hold at SS and FF, top | slack at least 0 | +17.1 ps SS, -4.4 ps FF on 16 endpoints | no | eleventh run |
-| Flat timing, both levels | slack at least 0 | setup -107 ps SS on 344 endpoints, hold -26 ps FF on 461 | no | flat timing script |
-| Clock insertion delay | at most 595 ps | 643.2 ps (u_bank1/issue_key[11]) | no | flat timing script |
+| Setup at SS, top | slack at least 0 | -60.4 ps on 40 of 16,348 endpoints (extracted) | no | twelfth run |
+| Hold at SS and FF, top | slack at least 0 | -7.7 ps FF on 4 endpoints, in both modes | no | twelfth run |
+| Flat timing, both levels | slack at least 0 | setup -60 ps SS on 47 endpoints, hold -8 ps FF on 6; shift mode meets both | no | flat timing script |
+| Clock insertion delay | at most 595 ps | 473.0 to 563.0 ps at SS | yes | flat timing script |
 | Skew across the hierarchy | at most 100 ps | 153.1 ps flat; 74.5 ps at the top's registers and port-register skew 24.3 ps | no | flat timing script and sign-off |
-| SLVT share | at most 35% | partition 11.5%, top 13.7% | yes | SLVT script |
+| SLVT share | at most 35% | partition 11.6%, top 14.2% | yes | SLVT script |
 | Partition starting utilization | 54% | 54.3% inside the frozen outline | yes | utilization script |
 | Outline | die 149.904 x 110.160 um and 345.384 x 266.760 um | 16,513.4 um2 and 92,134.6 um2 as frozen | yes | sign-off goals and floorplan check |
 | Plain channels | at most 12 um | none wider (12 gaps) | yes | channel script |
 | Partition pins on top tracks | every pin | 2,288 of 2,288 | yes | pin track script |
 | Static IR drop | 3% (2.5% top, 0.5% partition) | top 2.463% (eleventh run), partition 0.258% | yes | eleventh run, twelfth run |
 | Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 32,950 placed and routed | yes | twelfth run |
-| Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,068 synthesized, 40,352 placed and routed | yes | eleventh run |
+| Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,306 synthesized, 40,200 placed and routed | yes | twelfth run |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90% in control, partition 96.7% and 100% | yes | eleventh run |
 | Coverage | 90% of lines and branches | top 99.7% and 99.5%, partition 99.6% and 99.6% | yes | eleventh run |
 | Scan shift | every chain | the partition's 4 chains, and the 20 chains of the top with its partitions, shift | yes | scan shift script |
