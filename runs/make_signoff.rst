@@ -710,9 +710,10 @@ Top, detailed route           14,757, 2,085, 1,409, 41, 3, 2, 1 and 0
                               markers over passes 0 to 7, in 3 h 14 min on
                               14 threads (09:58)
 Top, final database           extracted setup -60.4 ps, hold -8.7 ps
-Top sign-off                  slack OPEN under its pending row (below);
-                              clocks, LVS, IR drop, routing, mutants and
-                              the other checks pass (DRC: see below)
+Top sign-off                  SIGNOFF OPEN, 27 checks passed, slack open
+                              under its pending row (below); DRC 0, LVS,
+                              IR drop 2.462%, clocks (slew 35.8 ps, skew
+                              74.9 ps) and levels pass
 Flat timing                   FAIL: func SS setup -60 ps on 47 endpoints,
                               func FF hold -8 ps on 6; shift meets both;
                               insertion 473.0 to 563.0 ps, skew 89.9 ps

@@ -6,18 +6,18 @@ hiz_bank,bench_test_latency_spread,0
 hiz_bank,bench_test_miss_rate,0.0405
 hiz_bank,bench_update_miss_rate,0.0381
 hiz_bank,bench_updates_per_cycle,0.5
-hiz_bank,cell_area_um2,4961.27
+hiz_bank,cell_area_um2,4957.51
 hiz_bank,core_area_um2,15956.4
 hiz_bank,die_area_um2,16513.4
 hiz_bank,excepted_endpoints,0
 hiz_bank,exceptions,4
-hiz_bank,hold_slack_ns,0.001075
+hiz_bank,hold_slack_ns,0.002483
 hiz_bank,period_ns,0.909
-hiz_bank,power_mw,41.3322
-hiz_bank,setup_slack_ns,0.001298
+hiz_bank,power_mw,41.3359
+hiz_bank,setup_slack_ns,0.000555
 hiz_bank,synth_cells,27270
 hiz_bank,timed_endpoints,25324
-hiz_bank,wire_length_um,271685
+hiz_bank,wire_length_um,270916
 hiz_cache,bench_cycles,36924
 hiz_cache,bench_quad_tests_per_cycle,2
 hiz_cache,bench_test_latency_cycles,9
@@ -25,16 +25,16 @@ hiz_cache,bench_test_latency_spread,0
 hiz_cache,bench_test_miss_rate,0.0405
 hiz_cache,bench_update_miss_rate,0.0381
 hiz_cache,bench_updates_per_cycle,0.5
-hiz_cache,cell_area_um2,6110.99
+hiz_cache,cell_area_um2,6154.19
 hiz_cache,core_area_um2,89962.3
 hiz_cache,die_area_um2,92134.6
 hiz_cache,excepted_endpoints,290
 hiz_cache,exceptions,15
-hiz_cache,hold_slack_ns,-0.004355
+hiz_cache,hold_slack_ns,-0.007738
 hiz_cache,max_delays_ns,0.909
 hiz_cache,period_ns,0.909
-hiz_cache,power_mw,203.46
-hiz_cache,setup_slack_ns,-0.106763
-hiz_cache,synth_cells,32068
-hiz_cache,timed_endpoints,33290
-hiz_cache,wire_length_um,568659
+hiz_cache,power_mw,203.586
+hiz_cache,setup_slack_ns,-0.06035
+hiz_cache,synth_cells,32306
+hiz_cache,timed_endpoints,33300
+hiz_cache,wire_length_um,574318

@@ -16,7 +16,8 @@ partition's stages and the top's synthesis were built in that clone by make just
 inputs of the same content, and kept. The partition gave SIGNOFF PASS once the row of its clock
 slew, which nothing failed any more, was removed from the pending list and its sign-off was run
 again (41.3 ps of worst register clock slew at TT against 60 ps). The top routed with no marker.
-Its sign-off misses timing: setup -60.4 ps at SS on 40 endpoints, and hold -7.7 ps at FF on 4.
+Its sign-off gave SIGNOFF OPEN with slack alone open: setup -60.4 ps at SS on 40 endpoints, and
+hold -7.7 ps at FF on 4. Every other check passed, the level check included.
 Flat timing now meets the insertion delay (563.0 ps against 595 ps) and the skew (89.9 ps against
 100 ps), and misses setup (-60 ps at SS on 47 endpoints) and hold (-8 ps at FF on 6). Every miss
 is listed in `signoff/pending` with its figure.
@@ -47,23 +48,23 @@ Figures from the twelfth run unless the row names another; the partition's are f
 | Hold at SS and FF, partition | slack at least 0 | +31.1 ps SS, +2.5 ps FF | yes | twelfth run |
 | Clock slew, partition | at most 60 ps at TT | 41.3 ps | yes | twelfth run |
 | Setup at SS, top | slack at least 0 | -60.4 ps on 40 of 16,348 endpoints (extracted) | no | twelfth run |
-| Hold at SS and FF, top | slack at least 0 | -7.7 ps FF on 4 endpoints, in both modes | no | twelfth run |
+| Hold at SS and FF, top | slack at least 0 | +24.8 ps SS, -7.7 ps FF on 4 endpoints, in both modes | no | twelfth run |
 | Flat timing, both levels | slack at least 0 | setup -60 ps SS on 47 endpoints, hold -8 ps FF on 6; shift mode meets both | no | flat timing script |
 | Clock insertion delay | at most 595 ps | 473.0 to 563.0 ps at SS | yes | flat timing script |
-| Skew across the hierarchy | at most 100 ps | 153.1 ps flat; 74.5 ps at the top's registers and port-register skew 24.3 ps | no | flat timing script and sign-off |
+| Skew across the hierarchy | at most 100 ps | 89.9 ps flat; 74.9 ps at the top's registers and port-register skew 29.3 ps | yes | flat timing script and sign-off |
 | SLVT share | at most 35% | partition 11.6%, top 14.2% | yes | SLVT script |
 | Partition starting utilization | 54% | 54.3% inside the frozen outline | yes | utilization script |
 | Outline | die 149.904 x 110.160 um and 345.384 x 266.760 um | 16,513.4 um2 and 92,134.6 um2 as frozen | yes | sign-off goals and floorplan check |
 | Plain channels | at most 12 um | none wider (12 gaps) | yes | channel script |
 | Partition pins on top tracks | every pin | 2,288 of 2,288 | yes | pin track script |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | top 2.463% (eleventh run), partition 0.258% | yes | eleventh run, twelfth run |
+| Static IR drop | 3% (2.5% top, 0.5% partition) | top 2.462%, partition 0.258% | yes | twelfth run |
 | Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 32,950 placed and routed | yes | twelfth run |
 | Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,306 synthesized, 40,200 placed and routed | yes | twelfth run |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90% in control, partition 96.7% and 100% | yes | eleventh run |
-| Coverage | 90% of lines and branches | top 99.7% and 99.5%, partition 99.6% and 99.6% | yes | eleventh run |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90% in control, partition 96.7% and 100% | yes | twelfth run |
+| Coverage | 90% of lines and branches | top 99.7% and 99.5%, partition 99.6% and 99.6% | yes | twelfth run |
 | Scan shift | every chain | the partition's 4 chains, and the 20 chains of the top with its partitions, shift | yes | scan shift script |
 | No control output unknown after reset | every control output | passes | yes | four-state script |
-| DRC and LVS | clean | both levels pass; the top's route ended with no marker | yes | eleventh run |
+| DRC and LVS | clean | both levels pass; the top's route ended with no marker | yes | twelfth run |
 
 Each run is recorded under `runs/` with its title as given here, and the table of
 runs is there too. The SRAMs and register files have only a typical timing view, so
