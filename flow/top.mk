@@ -39,6 +39,7 @@ TOP_CTS_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/clock_b
 TOP_CTS_REPAIR_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_cts_repair.tcl
 TOP_GLOBAL_ROUTE_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_global_route.tcl
 TOP_DETAIL_ROUTE_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_detail_route.tcl
+TOP_ECO_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_eco.tcl
 TOP_FINISH_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_finish.tcl
 TOP_GDS_INPUTS := $(TOP_SCRIPTS)/stream_gds.sh
 TOP_PICTURES_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_pictures.tcl
@@ -98,9 +99,13 @@ $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_2_cts_repair.odb $(TOP_STAMPS)
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_STAMPS)/detail_route.sha
 	$(call top_stage,top_detail_route,$(TOP_ROUTE_THREADS))
 
+# Threshold swap on the routed database
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_STAMPS)/eco.sha
+	$(call top_stage,top_eco)
+
 # Fill, final database, netlist, parasitics and the GDS with the partitions' layout
 top-final: $(TOP_BUILD)/final.gds
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_STAMPS)/finish.sha
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_STAMPS)/finish.sha
 	$(call top_stage,top_finish)
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BANK_VIEWS)/READY $(TOP_STAMPS)/gds.sha
 	FLOW_HOME=$(FLOW_HOME) bash $(TOP_SCRIPTS)/stream_gds.sh hiz_cache $(CURDIR)/$(TOP_BUILD)/final.def $(CURDIR)/$(TOP_BUILD)/final.new.gds \

@@ -1,7 +1,7 @@
 # Top-level fill, final database, netlist and parasitics
 
 source flow/scripts/top_setup.tcl
-open_top_routed_stage $top_build/5_2_route.odb
+open_top_routed_stage $top_build/5_3_eco.odb
 set reports $top_build/reports
 
 # Fill every row gap, the padding sites included
