@@ -42,14 +42,16 @@ module hiz_accept_buffer #(
     end
   end
 
-  // shift toward the head
+  // Shift toward the head and load each free entry
+  // A free entry is loaded whether or not a push comes, so that the late push only moves the count and never
+  // reaches a register enable or its clock gate. An entry beyond the count holds no data.
   always_ff @(posedge clk) begin
     if (pop && count == 2'd2) begin
       entry[0] <= entry[1];
-    end else if (push && (count == 2'd0 || (count == 2'd1 && pop))) begin
+    end else if (count == 2'd0 || (count == 2'd1 && pop)) begin
       entry[0] <= push_data;
     end
-    if (push && ((count == 2'd1 && !pop) || (count == 2'd2 && pop))) begin
+    if ((count == 2'd1 && !pop) || (count == 2'd2 && pop)) begin
       entry[1] <= push_data;
     end
   end
