@@ -397,7 +397,10 @@ and the design has full scan. Chains hold one clock domain each and do not end
 on a synchronizer's first stage. Their assignment is in "Periclase-HIZ
 interface", section Clocks, resets and test. Clock gates are inferred by
 synthesis from register enables as ICGx1 cells, and their scan enable is tied to
-``scan_en``, so all gates are open in shift. ``test_mode`` bypasses the reset
+``scan_en``, so all gates are open in shift. A gate is clocked well ahead of its
+registers, so no port input may reach a gate's enable. The accept buffers of the
+test and update ports therefore load each free entry every cycle, and the port's
+valid only moves their count. ``test_mode`` bypasses the reset
 synchronizers so that the tester controls the resets. The tester must hold both
 resets released through every shift, because with the synchronizers bypassed a
 free ``fabric_rst_n`` would reach the core's handshake synchronizer directly and
@@ -730,7 +733,8 @@ inferred by Yosys, with the flops that have no scan twin excluded, and with
 ``ASAP7_USE_VT`` chosen to keep the share of SLVT cells under its cap. The
 project's own OpenROAD stages then run floorplan, scan swap, power grid, global
 placement, scan stitching, repair, clock tree and its repair, global and detailed
-routing, a timing repair on the routed database (partition only), and finishing,
+routing, a timing repair (partition) or threshold swap (top) on the routed
+database, and finishing,
 each from the previous stage's database. The chains are stitched by location.
 The repair on the routed database reads the extracted wires, resizes and buffers
 for slew, setup and hold, legalizes only the cells that it touched, and routes
@@ -750,8 +754,16 @@ hold repairs, with a 35% margin, because those repairs leave pins over the
 limit and the detailed route read the slew of long nets up to 45% above the
 global route's estimate (ten pins up to 0.376 ns in top run 19). The hold
 repair there takes the endpoints under 8 ps. At the top the same repair stopped the router on a pin left
-without an access point (DRT-1231), so the top is finished from its detailed
-route.
+without an access point (DRT-1231), and the route of its changed nets ran as long
+as a whole detailed route, so the routed top gets a threshold swap alone. A cell's
+flavours share its outline and pins, so a swap keeps every wire. On the extracted
+wires of both corners, each data cell of a path that misses setup by less than
+8 ps of margin takes a faster flavour, and each path that misses hold by less
+than 4 ps takes a slower flavour on its one cell with the most setup slack, which
+must be at least 25 ps. Clock network cells are left alone, and no cell is
+swapped back. The rounds repeat until nothing changes. The swap cannot reach a
+clock gate enable whose last wire is slow, nor a hold path whose cells are all
+already RVT.
 
 The partition is built first. It is written out as a LEF abstract and one Liberty
 view for each corner, each written in a session with one corner and from

@@ -1,0 +1,81 @@
+Top threshold swap and the accept buffer
+========================================
+
+The twelfth run of make signoff routed the top with no marker and left it at
+-60.4 ps of setup at SS and -8.7 ps of hold at FF in the finish stage's
+extracted timing (sign-off: -60.4 ps and -7.7 ps). Setup failed on two kinds of
+path.
+
+* Internal paths such as ``u_memory.u_tracker.search_quad[14]`` to
+  ``u_memory.u_evict_buffer.match[23]``, whose data cells were mostly LVT and RVT.
+  The tracker's compare fans out through four placement buffers (BUFx2 to BUFx5,
+  up to 19 loads each) that took 403 ps of the 880 ps data path.
+* The update port's ``upd_valid`` into the enables of clock gates ``_55243_``
+  and ``_55242_``, which gate the update accept buffer's entries. The gate is
+  clocked 371.8 ps after the edge, against 546 ps for the registers that the
+  port budget follows, and its enable came over a 40.5 fF wire with a 201 ps
+  edge (66.9 ps of wire delay), which raised the gate's setup time to 67.4 ps.
+
+Routing the top again after a repair had run as long as a whole detailed route
+("Top clock pins and the error lookup", trial 2), so the fix on the routed top
+must keep every wire.
+
+Changes
+-------
+
+* A stage between detailed route and finish swaps threshold flavours on the
+  extracted routed top (section Flow of the specification). A cell's flavours
+  share outline and pins, so no wire changes.
+* The accept buffer loads each free entry every cycle, so that the port's valid
+  only moves the count and reaches no register enable. An entry beyond the count
+  holds no data, and every reader of an entry checks its valid. The bench passes
+  (16 of 16 items).
+
+Trials of the swap
+------------------
+
+All trials ran on the twelfth run's routed top, on 4 threads. Figures are the
+stage's own, at SS for setup and FF for hold.
+
+===========================================  ==========  ==========  ==============
+Trial                                        Setup (ps)  Hold (ps)   Cells swapped
+===========================================  ==========  ==========  ==============
+routed, extracted                            -60.4       -8.7        none
+1: every cell on each failing path, clock    -33.9       -6.6        195 faster
+network included, setup rounds only
+2: clock network left alone, setup rounds,   -39.5       -4.9        133 faster,
+then hold rounds                                                     112 slower
+5: rounds of both, 25 ps setup reserve for   -39.5       -3.3        151 faster,
+a hold swap, no cell swapped back                                    164 slower
+===========================================  ==========  ==========  ==============
+
+Trial 1 swapped clock tree buffers on the launch paths as well, which moved the
+clock arrival at every register behind them. Trials 3 and 4 read -1194.9 ps of
+setup after the second round while every reported path read -39.5 ps: the
+tool's worst-slack figure kept a stale value after ``replace_cell``. A fresh
+session on the written database read -39.5 ps. The stage now takes its figures
+from the paths. Trial 3 also swapped to the fast library's cell, so the stage
+takes the slow corner's.
+
+After trial 5 the nine failing setup endpoints are all clock gate enables:
+
+=========================  ==========  ===============================================
+Gate                       Slack (ps)  Enable
+=========================  ==========  ===============================================
+``_55243_``                -39.5       update accept buffer, from ``upd_valid``
+``_55123_``                -18.1       eviction buffer ``stage_quad``
+``_55109_`` and 5 others   -4.0 to     eviction buffer ``id_slot``
+                           -0.8
+``_55242_``                -0.3        update accept buffer, from ``upd_valid``
+=========================  ==========  ===============================================
+
+Of the 17 failing hold endpoints, 15 are register file write data inputs of the
+fill buffer (``wdata_in``). The worst, ``wdata_in[52]`` at -3.3 ps, runs from an
+LVT register through three cells that are all RVT, against the register file's
+hold time of 50 ps. The other two are ``u_memory.u_axi.axi_wvalid`` (-3.0 ps) and
+``u_memory.u_fill_sender.read_quad[7]`` from the tracker (-3.0 ps, -4.9 ps before
+the hold rounds). In the twelfth run's sign-off only four endpoints failed hold,
+all on the path into ``read_quad[7]``.
+
+The accept buffer change was not in any of these trials, since it needs a new
+synthesis of the top.
