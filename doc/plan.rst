@@ -758,7 +758,8 @@ without an access point (DRT-1231), and the route of its changed nets ran as lon
 as a whole detailed route, so the routed top gets a threshold swap alone. A cell's
 flavours share its outline and pins, so a swap keeps every wire. On the extracted
 wires of both corners, each data cell of a path that misses setup by less than
-8 ps of margin takes a faster flavour, and each path that misses hold by less
+8 ps of margin takes a faster flavour, as does a clock gate whose own enable
+fails, since its setup time is then shorter. Each path that misses hold by less
 than 4 ps takes a slower flavour on its one cell with the most setup slack, which
 must be at least 25 ps. Clock network cells are left alone, and no cell is
 swapped back. The rounds repeat until nothing changes. The swap cannot reach a

@@ -47,6 +47,8 @@ network included, setup rounds only
 then hold rounds                                                     112 slower
 5: rounds of both, 25 ps setup reserve for   -39.5       -3.3        151 faster,
 a hold swap, no cell swapped back                                    164 slower
+7: path read from its start, clock gate of   -38.4       -3.3        193 faster,
+a failing enable swapped too                                         171 slower
 ===========================================  ==========  ==========  ==============
 
 Trial 1 swapped clock tree buffers on the launch paths as well, which moved the
@@ -57,7 +59,16 @@ session on the written database read -39.5 ps. The stage now takes its figures
 from the paths. Trial 3 also swapped to the fast library's cell, so the stage
 takes the slow corner's.
 
-After trial 5 the nine failing setup endpoints are all clock gate enables:
+The tool lists a path's pins from the endpoint back to the clock source. Up to
+trial 5 the hold rounds therefore took the capturing register as a candidate and
+left the launching one out, and the clock gate of a failing enable was never
+reached. Trial 7 reads each path from its start and also swaps the gate, whose
+setup time is shorter in a faster flavour. Its figures are from a new session on
+the written database. Inside the stage it read -34.4 ps. Trial 8 read the
+wires again after every round and gave the same figures, so the difference is
+not in the parasitics.
+
+After trial 5 the nine failing setup endpoints were all clock gate enables:
 
 =========================  ==========  ===============================================
 Gate                       Slack (ps)  Enable
@@ -69,12 +80,14 @@ Gate                       Slack (ps)  Enable
 ``_55242_``                -0.3        update accept buffer, from ``upd_valid``
 =========================  ==========  ===============================================
 
-Of the 17 failing hold endpoints, 15 are register file write data inputs of the
+After trial 7 two remain, ``_55243_`` at -38.4 ps and ``_55123_`` at -7.7 ps, both
+gates now SLVT.
+
+Of the 16 failing hold endpoints after trial 7, 15 are register file write data inputs of the
 fill buffer (``wdata_in``). The worst, ``wdata_in[52]`` at -3.3 ps, runs from an
 LVT register through three cells that are all RVT, against the register file's
-hold time of 50 ps. The other two are ``u_memory.u_axi.axi_wvalid`` (-3.0 ps) and
-``u_memory.u_fill_sender.read_quad[7]`` from the tracker (-3.0 ps, -4.9 ps before
-the hold rounds). In the twelfth run's sign-off only four endpoints failed hold,
+hold time of 50 ps. The other is ``u_memory.u_fill_sender.read_quad[7]`` from the tracker (-3.0 ps,
+-4.9 ps before the hold rounds). In the twelfth run's sign-off only four endpoints failed hold,
 all on the path into ``read_quad[7]``.
 
 The accept buffer change was not in any of these trials, since it needs a new
