@@ -161,7 +161,7 @@ module hiz_eviction_buffer
   logic [5:0]             error_slot;
   logic [5:0]             lookup_slot;
   logic [QUAD_ADDR_W-1:0] lookup_quad;
-  logic [AXI_ID_W-1:0]    lookup_id;
+  logic [AXI_ID_W-1:0]    issue_id;
   logic                   head_ready;
   logic                   head_skip;
   logic                   select;
@@ -181,7 +181,17 @@ module hiz_eviction_buffer
       lookup_quad |= slot_quad[i] & {QUAD_ADDR_W{lookup_slot == 6'(i)}};
     end
   end
-  assign lookup_id = lookup_quad[AXI_ID_W-1:0];
+
+  // Look up the head's ID on the issue pointer alone
+  // The select then waits for neither the error slot nor the shared lookup, whose multiplexer put the error
+  // register on the path to a clock gate's enable. While an error is pending the select is low, so both lookups
+  // agree whenever the ID is used.
+  always_comb begin
+    issue_id = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      issue_id |= slot_quad[i][AXI_ID_W-1:0] & {AXI_ID_W{issue_pointer == 6'(i)}};
+    end
+  end
 
   // Step over slots that the tail skipped
   assign head_ready = slot_valid[issue_pointer] && !slot_issued[issue_pointer];
@@ -189,7 +199,7 @@ module hiz_eviction_buffer
 
   assign data_consume = data_valid && write_accept;
   assign stage_advance = stage_valid && (!data_valid || data_consume);
-  assign select = head_ready && !id_busy[lookup_id] && !error_pending && !write_hold
+  assign select = head_ready && !id_busy[issue_id] && !error_pending && !write_hold
                   && (!stage_valid || stage_advance);
 
   always_ff @(posedge core_clk) begin
@@ -247,7 +257,7 @@ module hiz_eviction_buffer
         slot_valid[tail] <= 1'b1;
       end
       if (select) begin
-        id_busy[lookup_id] <= 1'b1;
+        id_busy[issue_id] <= 1'b1;
       end
       if (address_posted_valid) begin
         id_posted[address_posted_id] <= 1'b1;
@@ -267,7 +277,7 @@ module hiz_eviction_buffer
     end
     if (select) begin
       slot_issued[issue_pointer] <= 1'b1;
-      id_slot[lookup_id] <= issue_pointer;
+      id_slot[issue_id] <= issue_pointer;
     end
     if (response_accept) begin
       error_slot <= response_slot;
