@@ -29,6 +29,13 @@ the twelfth run. A later commit, ee4455b, repairs hold a second time at the end 
 global route. On the twelfth run's tree database that stage then ends at +8.0 ps of hold instead
 of -11.7 ps, on the path that misses hold at sign-off. That change has not been routed.
 
+A stage after the top's detailed route now swaps threshold flavours on the routed database, which
+keeps every wire (42c1263). On the twelfth run's routed top it took setup from -60.4 to -38.4 ps,
+on two clock gate enables, and hold from -8.7 to -3.3 ps ("Top threshold swap and the accept
+buffer"). Two later RTL changes take the update port's valid and the eviction buffer's error
+register off those two gates' enables. The bench passes with both, and neither has been through
+the layout yet.
+
 * Closed: the specification and its review, the protocol models, the RTL of both levels, the
   testbench with its mutant and coverage checks, the constraints of both modes, the partition's
   sign-off, every top check except slack, and the clock insertion delay and skew across both
