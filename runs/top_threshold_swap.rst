@@ -92,3 +92,19 @@ all on the path into ``read_quad[7]``.
 
 The accept buffer change was not in any of these trials, since it needs a new
 synthesis of the top.
+
+Eviction buffer select
+----------------------
+
+The gate ``_55123_`` that is left after trial 7 gates the eviction buffer's
+``stage_quad`` and ``stage_slot`` registers. Its enable is the buffer's select,
+and the path came from ``u_memory.u_evict_buffer.write_error_valid``, the error
+register, through the multiplexer that chooses between the error slot and the
+issue pointer for the shared lookup, then the lookup itself, the ID's busy bit
+and the select: 17 cells, with an AO32x1 and a NAND3x1 each taking 107 ps at
+fanouts of 15 and 5.
+
+The select now takes its four-bit ID from a lookup of its own on the issue
+pointer. The select is low while an error is pending, so whenever the ID is used
+the two lookups agree, and the behaviour is unchanged. The bench passes (16 of 16
+items). This change has not been through the layout yet.
