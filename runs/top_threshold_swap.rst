@@ -49,6 +49,8 @@ then hold rounds                                                     112 slower
 a hold swap, no cell swapped back                                    164 slower
 7: path read from its start, clock gate of   -38.4       -3.3        193 faster,
 a failing enable swapped too                                         171 slower
+9: registers found by their pins             -38.4       +3.1        209 faster,
+                                                                     173 slower
 ===========================================  ==========  ==========  ==============
 
 Trial 1 swapped clock tree buffers on the launch paths as well, which moved the
@@ -68,6 +70,14 @@ the written database. Inside the stage it read -34.4 ps. Trial 8 read the
 wires again after every round and gave the same figures, so the difference is
 not in the parasitics.
 
+Up to trial 8 no register was swapped at all. The tool names a register
+``u_memory.u_tracker.quad[167]$_DFFE_PP_`` while the database holds it with
+escaped brackets, so the stage did not find it by name. Trial 9 takes each
+instance from its pin. The launching register of the worst hold path then went
+to RVT (its output had 151.8 ps of setup slack), and every hold endpoint passed
+with +3.1 ps at worst. Setup is unchanged, because the two failing gates' paths
+hold no register but the gate's own.
+
 After trial 5 the nine failing setup endpoints were all clock gate enables:
 
 =========================  ==========  ===============================================
@@ -83,11 +93,12 @@ Gate                       Slack (ps)  Enable
 After trial 7 two remain, ``_55243_`` at -38.4 ps and ``_55123_`` at -7.7 ps, both
 gates now SLVT.
 
-Of the 16 failing hold endpoints after trial 7, 15 are register file write data inputs of the
-fill buffer (``wdata_in``). The worst, ``wdata_in[52]`` at -3.3 ps, runs from an
-LVT register through three cells that are all RVT, against the register file's
-hold time of 50 ps. The other is ``u_memory.u_fill_sender.read_quad[7]`` from the tracker (-3.0 ps,
--4.9 ps before the hold rounds). In the twelfth run's sign-off only four endpoints failed hold,
+Trial 7 left 16 hold endpoints failing, which trial 9 then mended. Of them, 15
+were register file write data inputs of the fill buffer (``wdata_in``). The
+worst, ``wdata_in[52]`` at -3.3 ps, runs from an LVT register through three cells
+that were all RVT, against the register file's hold time of 50 ps. The other was
+``u_memory.u_fill_sender.read_quad[7]`` from the tracker (-3.0 ps, -4.9 ps before
+the hold rounds). In the twelfth run's sign-off only four endpoints failed hold,
 all on the path into ``read_quad[7]``.
 
 The accept buffer change was not in any of these trials, since it needs a new

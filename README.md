@@ -31,7 +31,7 @@ of -11.7 ps, on the path that misses hold at sign-off. That change has not been 
 
 A stage after the top's detailed route now swaps threshold flavours on the routed database, which
 keeps every wire (42c1263). On the twelfth run's routed top it took setup from -60.4 to -38.4 ps,
-on two clock gate enables, and hold from -8.7 to -3.3 ps ("Top threshold swap and the accept
+on two clock gate enables, and hold from -8.7 to +3.1 ps ("Top threshold swap and the accept
 buffer"). Two later RTL changes take the update port's valid and the eviction buffer's error
 register off those two gates' enables. The bench passes with both, and neither has been through
 the layout yet.
