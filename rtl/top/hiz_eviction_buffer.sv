@@ -161,6 +161,9 @@ module hiz_eviction_buffer
   logic [5:0]             error_slot;
   logic [5:0]             lookup_slot;
   logic [QUAD_ADDR_W-1:0] lookup_quad;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [QUAD_ADDR_W-1:0] issue_quad;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [AXI_ID_W-1:0]    issue_id;
   logic                   head_ready;
   logic                   head_skip;
@@ -187,11 +190,12 @@ module hiz_eviction_buffer
   // register on the path to a clock gate's enable. While an error is pending the select is low, so both lookups
   // agree whenever the ID is used.
   always_comb begin
-    issue_id = '0;
+    issue_quad = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      issue_id |= slot_quad[i][AXI_ID_W-1:0] & {AXI_ID_W{issue_pointer == 6'(i)}};
+      issue_quad |= slot_quad[i] & {QUAD_ADDR_W{issue_pointer == 6'(i)}};
     end
   end
+  assign issue_id = issue_quad[AXI_ID_W-1:0];
 
   // Step over slots that the tail skipped
   assign head_ready = slot_valid[issue_pointer] && !slot_issued[issue_pointer];
