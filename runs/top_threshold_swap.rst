@@ -117,5 +117,13 @@ fanouts of 15 and 5.
 
 The select now takes its four-bit ID from a lookup of its own on the issue
 pointer. The select is low while an error is pending, so whenever the ID is used
-the two lookups agree, and the behaviour is unchanged. The bench passes (16 of 16
-items). This change has not been through the layout yet.
+the two lookups agree, and the behaviour is unchanged. The first form took a
+four-bit part-select of each slot's address inside the loop, which Icarus
+rejects, so the four-state simulation failed. The lookup now selects the whole
+address and the ID is its low bits. The bench, the mutant check and the
+four-state simulation pass.
+
+Trial 10 ran the top from synthesis with both RTL changes, on 4 threads beside
+the thirteenth run's detailed route. After the tree's repair it read -12.4 ps of
+setup and +10.0 ps of hold at SS, against -90.7 ps and +10.0 ps at that stage in
+the twelfth run.
