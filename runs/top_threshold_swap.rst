@@ -126,4 +126,21 @@ four-state simulation pass.
 Trial 10 ran the top from synthesis with both RTL changes, on 4 threads beside
 the thirteenth run's detailed route. After the tree's repair it read -12.4 ps of
 setup and +10.0 ps of hold at SS, against -90.7 ps and +10.0 ps at that stage in
-the twelfth run.
+the twelfth run. At global route it read -35.5 ps of setup and +8.1 ps of hold,
+against -36.8 ps and +8.0 ps in the thirteenth run. The update port and the
+eviction buffer's error register are gone from the failing paths, and other
+clock gate enables took their place:
+
+================================================================  ==========
+Path at global route, trial 10                                    Slack (ps)
+================================================================  ==========
+``u_request_crossbar.g_bank[0].read_ptr[0]`` to gate              -35.5
+``_54955_`` (three more gates -29.6 to -27.9)
+``u_bank1`` to ``u_response_crossbar.g_port[1].queue[182]``       -25.2
+``u_memory.u_evict_buffer.issue_pointer[1]`` to gate              -23.0
+``_54839_``, through the new issue lookup
+================================================================  ==========
+
+A gate is clocked about 170 ps before the registers behind it, so every enable
+that comes from logic more than a few cells deep is at risk. Trial 10 was not
+routed.
