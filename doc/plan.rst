@@ -650,7 +650,9 @@ stays under the 595 ps limit. The tree's placement estimate reads the trunk abou
 38 ps slower than extraction (top run 21), and the guard takes that much off. After the setup repair that follows the tree, a clock gate
 whose enable still misses setup gets a buffer at its clock input, in up to two
 rounds, while its latest register stays below the 90th percentile of the top's
-register arrivals. A gate is clocked about 80 ps ahead of its own registers, which
+register arrivals. The same rounds run again after the setup repair at global route,
+on its wires, because the tree stage's placement estimates can show no failing
+gate where global route shows several. A gate is clocked about 80 ps ahead of its own registers, which
 no sizing of the enable logic can win back, and in top run 19 the enable of a
 gate behind the west test port missed setup by 54 ps at sign-off.
 

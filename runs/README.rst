@@ -116,6 +116,7 @@ top run 25 (make signoff, e419086)      global route    -36.8     -198      -11.
 top run 25, routed and signed off       sign-off        -60.4     -386      -7.7    0         0      n/a             Sign-off from a clean checkout
 swap trial 9 (top run 25, routed)       threshold swap  -38.4     n/a       +3.1    n/a       n/a    n/a             Top threshold swap and the accept buffer
 top trial 10 (both RTL changes)         global route    -35.5     n/a       +8.1    0         n/a    n/a             Top threshold swap and the accept buffer
+top trial 11 (gate delays at GR)        global route    -24.7     n/a       +8.1    0         n/a    n/a             Top threshold swap and the accept buffer
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The routed-repair trials of top runs 15 and 19 and top trial 2 give the repair's

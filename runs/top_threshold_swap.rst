@@ -144,3 +144,26 @@ Path at global route, trial 10                                    Slack (ps)
 A gate is clocked about 170 ps before the registers behind it, so every enable
 that comes from logic more than a few cells deep is at risk. Trial 10 was not
 routed.
+
+Clock gate delays at global route
+---------------------------------
+
+The tree stage delays the clock of a gate whose enable misses setup, on
+placement estimates. In trial 10 it found none, and at global route the gate
+enables missed by up to 35.5 ps. The same rounds now run again after the setup
+repair at global route, on its wires, with the rounds' procedure shared by both
+stages. Trial 11 ran the global route stage so changed on trial 10's tree
+database, on 8 threads.
+
+==============================  ==============  ==============
+At global route                 Trial 10        Trial 11
+==============================  ==============  ==============
+gates delayed                   none            23, then 1
+setup                           -35.5 ps        -24.7 ps
+hold                            +8.1 ps         +8.1 ps
+==============================  ==============  ==============
+
+The worst path of trial 11 runs from ``u_bank1`` to
+``u_response_crossbar.g_port[1].queue[182]`` (-24.7 ps). The worst gate left is
+``_54775_`` (-20.5 ps), and ``u_memory.u_evict_buffer.tail[2]`` to
+``u_memory.u_tracker.evict_index[68]`` reads -18.8 ps. Trial 11 was not routed.

@@ -1,6 +1,7 @@
 # Top-level global routing and repair
 
 source flow/scripts/top_setup.tcl
+source flow/scripts/clock_gate_delay.tcl
 open_top_routed_stage $top_build/4_2_cts_repair.odb
 set reports $top_build/reports
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG*}
@@ -41,6 +42,17 @@ repair_timing -setup -skip_last_gasp -max_passes 40 -repair_tns 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# Delay the clock of each gate whose enable still misses setup on the global route's wires
+# The tree stage's rounds work on placement estimates. In trial 10 of "Top threshold swap and the accept
+# buffer" they found no failing gate, and at global route gate enables missed by up to 35.5 ps.
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing
+  if {[delay_failing_gates clock_gate_delay_route_$round] == 0} break
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
 
 # Repair hold, then route the changed nets again
 # Each buffer added here reroutes the global route incrementally, which took over half an hour for 534
