@@ -33,8 +33,9 @@ A stage after the top's detailed route now swaps threshold flavours on the route
 keeps every wire (42c1263). On the twelfth run's routed top it took setup from -60.4 to -38.4 ps,
 on two clock gate enables, and hold from -8.7 to +3.1 ps ("Top threshold swap and the accept
 buffer"). Two later RTL changes take the update port's valid and the eviction buffer's error
-register off those two gates' enables. The bench passes with both, and neither has been through
-the layout yet.
+register off those two gates' enables, and the global route stage now delays the clock of a gate
+whose enable still fails on its wires. With all three, the top's global route read -24.7 ps of
+setup and +8.1 ps of hold in a trial that was not routed (trial 11 of that record).
 
 * Closed: the specification and its review, the protocol models, the RTL of both levels, the
   testbench with its mutant and coverage checks, the constraints of both modes, the partition's
