@@ -117,6 +117,7 @@ top run 25, routed and signed off       sign-off        -60.4     -386      -7.7
 swap trial 9 (top run 25, routed)       threshold swap  -38.4     n/a       +3.1    n/a       n/a    n/a             Top threshold swap and the accept buffer
 top trial 10 (both RTL changes)         global route    -35.5     n/a       +8.1    0         n/a    n/a             Top threshold swap and the accept buffer
 top trial 11 (gate delays at GR)        global route    -24.7     n/a       +8.1    0         n/a    n/a             Top threshold swap and the accept buffer
+top run 26 (make signoff, 1f817a0)      final database  -37.0     -43.8     +3.0    0         0      n/a             Sign-off from a clean checkout
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The routed-repair trials of top runs 15 and 19 and top trial 2 give the repair's

@@ -753,3 +753,42 @@ repair at global route (ee4455b) is not in this run. The upd_valid paths to two
 clock gate enables, -39.5 ps and -14.2 ps in the final stage's report, missed in
 the eleventh run too (-20.5 ps). ``make signoff`` itself reports failed steps:
 the partition's first sign-off (the stale row) and flat timing.
+
+Thirteenth run
+--------------
+
+A fresh clone of c0e3dd6 was made at 12:20 with an empty HOME. Its build folder
+started as a copy of the twelfth run's, so make kept the partition and the top's
+stages up to the tree repair, whose inputs had the same content, and started at
+the top's global route, which had changed (ee4455b). ``make signoff`` (THREADS=6)
+started at 12:22. After the top's detailed route the run was stopped at the start
+of finish, the clone was brought to 1f817a0, which adds the threshold swap stage,
+and ``make signoff`` (THREADS=12) was started again at 18:52. It kept every stage
+up to the detailed route and ran the swap, finish and the GDS.
+
+============================  ==============================================
+Check                         Result
+============================  ==============================================
+Partition sign-off            SIGNOFF PASS, 27 checks passed (first start)
+Top, global route             setup -36.8 ps, hold +8.0 ps at FF
+Top, detailed route           0 markers, in 6 h 10 min on 14 threads; its
+                              fifth pass ran on one thread for about 2.5 h
+                              on fewer than 70 markers
+Top, routed and extracted     setup -65.0 ps, hold -6.3 ps
+Top, threshold swap           161 cells faster, 154 slower; setup -33.7 ps,
+                              hold +1.3 ps in the stage
+Top, final database           extracted setup -37.0 ps, hold +3.0 ps
+Top sign-off                  not finished when this record was written
+============================  ==============================================
+
+The two setup paths left in the final database are the ones that the accept
+buffer and eviction buffer changes remove:
+
+.. code-block:: text
+
+   upd_valid (input port) to clock gate _55243_                             -37.0 ps
+   u_memory.u_evict_buffer.write_error_valid to clock gate _55123_           -6.7 ps
+
+Every hold endpoint passes in the final database. The swap stage took about
+three minutes. The run has neither RTL change nor the gate delays at global
+route.

@@ -30,12 +30,16 @@ global route. On the twelfth run's tree database that stage then ends at +8.0 ps
 of -11.7 ps, on the path that misses hold at sign-off. That change has not been routed.
 
 A stage after the top's detailed route now swaps threshold flavours on the routed database, which
-keeps every wire (42c1263). On the twelfth run's routed top it took setup from -60.4 to -38.4 ps,
+keeps every wire (1f817a0). On the twelfth run's routed top it took setup from -60.4 to -38.4 ps,
 on two clock gate enables, and hold from -8.7 to +3.1 ps ("Top threshold swap and the accept
 buffer"). Two later RTL changes take the update port's valid and the eviction buffer's error
 register off those two gates' enables, and the global route stage now delays the clock of a gate
 whose enable still fails on its wires. With all three, the top's global route read -24.7 ps of
-setup and +8.1 ps of hold in a trial that was not routed (trial 11 of that record).
+setup and +8.1 ps of hold in a trial that was not routed (trial 11 of that record). The
+thirteenth run of `make signoff`, which has the swap stage but neither RTL change, routed the top
+with no marker, and its final database reads -37.0 ps of setup on those two gates and +3.0 ps of
+hold ("Sign-off from a clean checkout", thirteenth run). Its sign-off had not finished when this
+was written.
 
 * Closed: the specification and its review, the protocol models, the RTL of both levels, the
   testbench with its mutant and coverage checks, the constraints of both modes, the partition's
