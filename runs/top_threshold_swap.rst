@@ -167,3 +167,6 @@ The worst path of trial 11 runs from ``u_bank1`` to
 ``u_response_crossbar.g_port[1].queue[182]`` (-24.7 ps). The worst gate left is
 ``_54775_`` (-20.5 ps), and ``u_memory.u_evict_buffer.tail[2]`` to
 ``u_memory.u_tracker.evict_index[68]`` reads -18.8 ps. Trial 11 was not routed.
+The tree stage, now calling the shared procedure, was run again on trial 10's
+tree database and gave the same figures as before (-12.4 ps of setup, +10.0 ps
+of hold, no gate delayed).
