@@ -778,7 +778,15 @@ Top, routed and extracted     setup -65.0 ps, hold -6.3 ps
 Top, threshold swap           161 cells faster, 154 slower; setup -33.7 ps,
                               hold +1.3 ps in the stage
 Top, final database           extracted setup -37.0 ps, hold +3.0 ps
-Top sign-off                  not finished when this record was written
+Top sign-off, slack           OPEN, 38 of 39 items passed: setup -41.4 ps
+                              at SS on 3 of 16,348 endpoints (``upd_valid``
+                              to gate ``_55243_``); every hold item passes
+Top sign-off, other checks    design, size, structure, equiv, bench,
+                              coverage, placement, grid, parasitics,
+                              electrical, corners, crossings, macros,
+                              gatesim and power pass; the rest, DRC and LVS
+                              among them, had not ended when this record was
+                              written
 ============================  ==============================================
 
 The two setup paths left in the final database are the ones that the accept
@@ -789,6 +797,9 @@ buffer and eviction buffer changes remove:
    upd_valid (input port) to clock gate _55243_                             -37.0 ps
    u_memory.u_evict_buffer.write_error_valid to clock gate _55123_           -6.7 ps
 
-Every hold endpoint passes in the final database. The swap stage took about
+The sign-off's slack check read the same paths: -41.4 ps, -6.7 ps and -2.5 ps
+of setup at SS, and no hold miss in either mode. Flat timing and the project's
+other checks of this run are not recorded here. Every hold endpoint passes in
+the final database. The swap stage took about
 three minutes. The run has neither RTL change nor the gate delays at global
 route.

@@ -38,8 +38,9 @@ whose enable still fails on its wires. With all three, the top's global route re
 setup and +8.1 ps of hold in a trial that was not routed (trial 11 of that record). The
 thirteenth run of `make signoff`, which has the swap stage but neither RTL change, routed the top
 with no marker, and its final database reads -37.0 ps of setup on those two gates and +3.0 ps of
-hold ("Sign-off from a clean checkout", thirteenth run). Its sign-off had not finished when this
-was written.
+hold ("Sign-off from a clean checkout", thirteenth run). Its sign-off's slack check read -41.4 ps of
+setup on 3 endpoints and no hold miss. The rest of that sign-off had not ended when this was
+written.
 
 * Closed: the specification and its review, the protocol models, the RTL of both levels, the
   testbench with its mutant and coverage checks, the constraints of both modes, the partition's
@@ -59,8 +60,8 @@ Figures from the twelfth run unless the row names another; the partition's are f
 | Setup at SS, partition | slack at least 0 | +0.6 ps (extracted) | yes | twelfth run |
 | Hold at SS and FF, partition | slack at least 0 | +31.1 ps SS, +2.5 ps FF | yes | twelfth run |
 | Clock slew, partition | at most 60 ps at TT | 41.3 ps | yes | twelfth run |
-| Setup at SS, top | slack at least 0 | -60.4 ps on 40 of 16,348 endpoints (extracted) | no | twelfth run |
-| Hold at SS and FF, top | slack at least 0 | +24.8 ps SS, -7.7 ps FF on 4 endpoints, in both modes | no | twelfth run |
+| Setup at SS, top | slack at least 0 | -41.4 ps on 3 of 16,348 endpoints (extracted), all on two clock gate enables | no | thirteenth run, slack check |
+| Hold at SS and FF, top | slack at least 0 | no endpoint misses at SS or FF, in both modes | yes | thirteenth run, slack check |
 | Flat timing, both levels | slack at least 0 | setup -60 ps SS on 47 endpoints, hold -8 ps FF on 6; shift mode meets both | no | flat timing script |
 | Clock insertion delay | at most 595 ps | 473.0 to 563.0 ps at SS | yes | flat timing script |
 | Skew across the hierarchy | at most 100 ps | 89.9 ps flat; 74.9 ps at the top's registers and port-register skew 29.3 ps | yes | flat timing script and sign-off |
