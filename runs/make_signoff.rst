@@ -797,8 +797,9 @@ buffer and eviction buffer changes remove:
    upd_valid (input port) to clock gate _55243_                             -37.0 ps
    u_memory.u_evict_buffer.write_error_valid to clock gate _55123_           -6.7 ps
 
-The sign-off's slack check read the same paths: -41.4 ps, -6.7 ps and -2.5 ps
-of setup at SS, and no hold miss in either mode. Flat timing and the project's
+The sign-off's slack check read those two paths at -41.4 ps and -6.7 ps, and
+``upd_valid`` to the accept buffer's other gate, ``_55242_``, at -2.5 ps, with no
+hold miss in either mode. Flat timing and the project's
 other checks of this run are not recorded here. Every hold endpoint passes in
 the final database. The swap stage took about
 three minutes. The run has neither RTL change nor the gate delays at global

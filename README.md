@@ -60,7 +60,7 @@ Figures from the twelfth run unless the row names another; the partition's are f
 | Setup at SS, partition | slack at least 0 | +0.6 ps (extracted) | yes | twelfth run |
 | Hold at SS and FF, partition | slack at least 0 | +31.1 ps SS, +2.5 ps FF | yes | twelfth run |
 | Clock slew, partition | at most 60 ps at TT | 41.3 ps | yes | twelfth run |
-| Setup at SS, top | slack at least 0 | -41.4 ps on 3 of 16,348 endpoints (extracted), all on two clock gate enables | no | thirteenth run, slack check |
+| Setup at SS, top | slack at least 0 | -41.4 ps on 3 of 16,348 endpoints (extracted), all clock gate enables behind upd_valid and the eviction buffer's error register | no | thirteenth run, slack check |
 | Hold at SS and FF, top | slack at least 0 | no endpoint misses at SS or FF, in both modes | yes | thirteenth run, slack check |
 | Flat timing, both levels | slack at least 0 | setup -60 ps SS on 47 endpoints, hold -8 ps FF on 6; shift mode meets both | no | flat timing script |
 | Clock insertion delay | at most 595 ps | 473.0 to 563.0 ps at SS | yes | flat timing script |
