@@ -650,7 +650,9 @@ stays under the 595 ps limit. The tree's placement estimate reads the trunk abou
 38 ps slower than extraction (top run 21), and the guard takes that much off. After the setup repair that follows the tree, a clock gate
 whose enable still misses setup gets a buffer at its clock input, in up to two
 rounds, while its latest register stays below the 90th percentile of the top's
-register arrivals. The same rounds run again after the setup repair at global route,
+register arrivals and while each register on a port path below it stays 10 ps
+inside the port registers' window, 5% of the period after the mean arrival, at
+the slow corner. The same rounds run again after the setup repair at global route,
 on its wires, because the tree stage's placement estimates can show no failing
 gate where global route shows several. A gate is clocked about 80 ps ahead of its own registers, which
 no sizing of the enable logic can win back, and in top run 19 the enable of a
@@ -758,7 +760,11 @@ global route's estimate (ten pins up to 0.376 ns in top run 19). The hold
 repair there takes the endpoints under 8 ps. At the top the same repair stopped the router on a pin left
 without an access point (DRT-1231), and the route of its changed nets ran as long
 as a whole detailed route, so the routed top gets a threshold swap alone. A cell's
-flavours share its outline and pins, so a swap keeps every wire. On the extracted
+flavours share its outline and pins, so a swap keeps every wire. The routed wires
+are extracted in a session of their own, because extraction drops the detailed
+router's patches from the database, and the corner-to-corner spacing rules need
+them; the swap session reads the parasitics and writes a database that
+extraction has not touched. On the extracted
 wires of both corners, each data cell of a path that misses setup by less than
 8 ps of margin takes a faster flavour, as does a clock gate whose own enable
 fails, since its setup time is then shorter. Each path that misses hold by less

@@ -99,8 +99,11 @@ $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_2_cts_repair.odb $(TOP_STAMPS)
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_STAMPS)/detail_route.sha
 	$(call top_stage,top_detail_route,$(TOP_ROUTE_THREADS))
 
-# Threshold swap on the routed database
+# Threshold swap on the routed database, after extracting its wires in a session of their own
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_STAMPS)/eco.sha
+	mkdir -p $(TOP_BUILD)/logs
+	TOP_ECO_STEP=extract $(TOP_OPENROAD) $(TOP_SCRIPTS)/top_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/top_eco_extract.log; \
+	  exit $${PIPESTATUS[0]}
 	$(call top_stage,top_eco)
 
 # Fill, final database, netlist, parasitics and the GDS with the partitions' layout

@@ -7,10 +7,16 @@ source flow/scripts/top_setup.tcl
 open_top_routed_stage $top_build/5_2_route.odb
 set reports $top_build/reports
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $top_build/5_2_route.spef
+# Extract the routed wires in a session of their own
+# Extraction drops the detailed router's patches from the database, which the corner-to-corner spacing rules
+# need. The swap session reads the parasitics and writes a database that extraction has not touched.
+if {[info exists ::env(TOP_ECO_STEP)] && $::env(TOP_ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $top_build/5_2_route.spef
+  top_status "routed wires extracted for the threshold swap"
+  exit
+}
 read_spef $top_build/5_2_route.spef
 
 # Set the targets in ps
