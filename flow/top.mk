@@ -35,7 +35,8 @@ TOP_PDN_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_pdn.tcl
 TOP_PLACE_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_place.tcl
 TOP_STITCH_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_scan_stitch.tcl $(TOP_SCRIPTS)/scan_stitch.tcl
 TOP_REPAIR_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_repair.tcl $(TOP_SCRIPTS)/placed_checks.tcl
-TOP_CTS_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/clock_balance.tcl $(TOP_SCRIPTS)/clock_align.tcl
+TOP_CTS_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_cts.tcl $(TOP_SCRIPTS)/clock_balance.tcl $(TOP_SCRIPTS)/clock_align.tcl \
+  $(TOP_SCRIPTS)/clock_gate_delay.tcl
 TOP_CTS_REPAIR_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_cts_repair.tcl $(TOP_SCRIPTS)/clock_gate_delay.tcl
 TOP_GLOBAL_ROUTE_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_global_route.tcl $(TOP_SCRIPTS)/clock_gate_delay.tcl
 TOP_DETAIL_ROUTE_INPUTS := $(TOP_SETUP) $(TOP_SCRIPTS)/top_detail_route.tcl

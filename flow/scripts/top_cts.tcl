@@ -1,6 +1,7 @@
 # Top-level clock trunk and trees
 
 source flow/scripts/top_setup.tcl
+source flow/scripts/clock_gate_delay.tcl
 open_top_stage $top_build/3_3_place.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -294,8 +295,13 @@ dict for {name pins} $regfiles {
   incr regfile_index
 }
 
-# Hang each clock gate that the tree builder reached through long-wire buffers on the nearest leaf
+# Hang each clock gate that the tree builder reached through long-wire buffers, or from a far leaf, on the
+# nearest leaf
 # Two gates sat 10 levels below the root behind such buffers, and their registers came 60 ps after the rest.
+# The builder can also hang a gate on a leaf of the top branch far from it: the configuration read data's gate
+# sat 134 um from its leaf, and its registers came about 40 ps after the mean. A gate more than 50 um from its
+# leaf moves to the nearest leaf where that is less than half as far.
+set far_leaf_um 50.0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set clock_pin [$inst findITerm CLK]
@@ -303,7 +309,7 @@ foreach inst [$block getInsts] {
   foreach iterm [[$clock_pin getNet] getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
-  if {$driver eq "" || ![dict exists $wire_buffers [$driver getName]]} continue
+  if {$driver eq ""} continue
   lassign [$clock_pin getAvgXY] found x y
   set best ""
   foreach leaf $leaves {
@@ -313,6 +319,12 @@ foreach inst [$block getInsts] {
       set best $leaf
       set best_distance $distance
     }
+  }
+  if {![dict exists $wire_buffers [$driver getName]]} {
+    if {[lsearch -exact $leaves $driver] < 0} continue
+    set box [$driver getBBox]
+    set driver_distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$driver_distance <= $far_leaf_um * $dbu || $best_distance > $driver_distance / 2} continue
   }
   $clock_pin disconnect
   $clock_pin connect [[$best findITerm Y] getNet]
@@ -488,17 +500,33 @@ proc clock_parent {inst} {
   return ""
 }
 
-# Tap each late long-wire buffer of the top branch from higher up the tree
-# The clock-net repair left wire8466 driving leaves 80 um north of the level-3 buffer that fed it, and the 944
-# registers below it, the AXI read data among them, came 55 ps after the rest. No balancing can make a branch
-# earlier, so the buffer is moved one level up the tree at a time while its registers stay over 30 ps late and
-# its new driver is a tree buffer of the same branch.
+# Tap each late long-wire buffer and each late clock gate of a port register from higher up the tree
+# No balancing can make a branch earlier, so such a buffer or gate is moved one level up the tree at a time
+# while its registers stay over 30 ps late on average and its new driver is a tree buffer of the same branch.
+# The clock-net repair can leave a long-wire buffer driving leaves far from the level-3 buffer that feeds it,
+# with hundreds of registers below it. A clock gate of many registers gets a gated tree of three levels below
+# a leaf, which puts its registers about 40 ps after the mean on average and up to 56 ps after it, past the
+# port registers' window of 5% of the period. A gate is moved only where it clocks a register on a port path,
+# its enable has over 100 ps of setup slack, since its clock then comes earlier, and its new driver is no farther
+# from it than the old one: a gate tapped from a buffer 125 um away loaded that buffer with the wire and made
+# every register below it later.
+proc clock_distance {driver inst} {
+  lassign [[$driver findITerm Y] getAvgXY] found x1 y1
+  set input [$inst findITerm CLK]
+  if {$input eq "NULL"} { set input [$inst findITerm A] }
+  lassign [$input getAvgXY] found x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
 set lift_late_ps 30.0
+set lift_gate_slack_ps 100.0
+set lift_port_pins [port_register_clock_pins]
 set lifted 0
+set gates_lifted 0
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
   set below [dict create]
+  set gate_ports [dict create]
   set total 0.0
   dict for {pin corners} $latencies {
     set time [expr {[lindex [dict values $corners] 0] * 1e12}]
@@ -507,8 +535,14 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach iterm [[$block findNet [get_full_name [get_nets -of_objects $pin]]] getITerms] {
       if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
     }
+    set gate_seen 0
     while {$inst ne ""} {
       if {[dict exists $wire_buffers [$inst getName]]} { dict lappend below [$inst getName] $time }
+      if {!$gate_seen && [string match ICG* [[$inst getMaster] getName]]} {
+        set gate_seen 1
+        dict lappend below [$inst getName] $time
+        if {[dict exists $lift_port_pins [get_full_name $pin]]} { dict set gate_ports [$inst getName] 1 }
+      }
       set inst [clock_parent $inst]
     }
   }
@@ -517,21 +551,25 @@ for {set round 1} {$round <= 3} {incr round} {
   dict for {name times} $below {
     set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
     set inst [$block findInst $name]
+    set is_gate [string match ICG* [[$inst getMaster] getName]]
+    if {$is_gate && (![dict exists $gate_ports $name] ||
+        [get_property [get_pins $name/ENA] slack_max] <= $lift_gate_slack_ps)} continue
     set parent [clock_parent $inst]
     if {$late <= $lift_late_ps || $parent eq ""} continue
     set grandparent [clock_parent $parent]
     if {$grandparent eq "" || ![string match clkbuf_*_clock_top_branch_net* [$grandparent getName]]} continue
-    set input [$inst findITerm A]
+    if {$is_gate && [clock_distance $grandparent $inst] > [clock_distance $parent $inst]} continue
+    set input [$inst findITerm [expr {$is_gate ? "CLK" : "A"}]]
     $input disconnect
     $input connect [[$grandparent findITerm Y] getNet]
     puts [format "%s, %d registers %.1f ps late, tapped from %s in place of %s" $name [llength $times] $late \
       [$grandparent getName] [$parent getName]]
-    incr lifted
+    if {$is_gate} { incr gates_lifted } else { incr lifted }
     incr moves
   }
   if {!$moves} break
 }
-puts "Long-wire buffers tapped higher: $lifted"
+puts "Long-wire buffers tapped higher: $lifted, clock gates tapped higher: $gates_lifted"
 
 # Delay the early branches of the top's registers to the 75th percentile of their arrivals
 # The update port's registers sit behind clock gates whose enables leave no time to clock them earlier, and a
