@@ -626,7 +626,12 @@ balance the branches, which left the top's registers 200 ps apart. A long-wire
 buffer that the clock-net repair leaves in the register branch is tapped one
 level higher at a time while its registers arrive more than 30 ps after the
 mean, since no delay can make a late branch earlier. In top run 18 this moved
-the buffer that feeds the AXI registers in the north up three levels. An alignment
+the buffer that feeds the AXI registers in the north up three levels. A clock
+gate that clocks a register on a port path is tapped higher in the same way,
+where its registers arrive over 30 ps after the mean on average, its enable has
+over 100 ps of setup slack and the new driver is no farther from it, because a
+gate of many registers gets a gated tree three levels deep and its registers
+then reach past the port registers' window of 5% of the period. An alignment
 step then delays every early leaf by one buffer a round, placed at the
 highest point of its branch below which every register, gated ones included,
 still arrives within 15 ps of the target, so that a gated branch or a whole
@@ -635,7 +640,8 @@ the update port's registers sit behind clock gates whose enables leave no time t
 clock them earlier, and every other branch is brought to them instead. Each
 register file is clocked from a buffer of its own beside the nearest leaf,
 delayed to just below the target, and a clock gate that the tree builder reached
-through long-wire buffers is hung on the nearest leaf. The balancing step of
+through long-wire buffers, or hung on a leaf more than 50 um from it, is hung on
+the nearest leaf, where that is less than half as far. The balancing step of
 the partition then runs at the top with the median as its target, and there it
 delays only a leaf's early registers, because a leaf can also carry late
 registers and clock gates. Such a delay buffer is placed at the centre of the

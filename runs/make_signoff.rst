@@ -804,3 +804,53 @@ other checks of this run are not recorded here. Every hold endpoint passes in
 the final database. The swap stage took about
 three minutes. The run has neither RTL change nor the gate delays at global
 route.
+
+Fourteenth run
+--------------
+
+``make signoff`` from a clean checkout of ac0fdca failed at the top on items that
+the pending list did not cover:
+
+.. code-block:: text
+
+   hiz_cache:routing:rules/Corner_Spacing/M2: 344    (M3: 2430, M4: 867; 10 more routing items)
+   hiz_cache:drc:rule/M2.S.6: 271                   (M3.S.6: 1621; 3 more DRC items)
+   hiz_cache:drc:gds/wires and hiz_cache:lvs:gds/wires: 10 wires, vias or pins of the
+        database are missing from the GDS, all on M2, between y 131.6 and 141.5 um
+   hiz_cache:clocks:port_skew/func/SS/core_clk: 0.054911 ns (at most 0.04545),
+        u_memory.u_axi.address_posted_id[1], 5 of 1022 port registers over
+        (TT 0.049122 ns at u_config_core.read_data[13], 5 over; FF 0.048033 ns, 1 over)
+
+The swap stage extracted the routed wires and wrote its database in the same
+session. On the ORFS gcd design (asap7, routed by the stock flow), a database
+written after ``extract_parasitics`` kept 59 of the 566 patch rectangles in its
+DEF, its wires were written as 805 segments against 5,647, and the router's
+checker found 5,844 markers against 5. The swap stage now extracts in a session of
+its own (cbaa2b9). The R, L and SL LEF cells differ only in their implant layers,
+so the swaps themselves move no wire.
+
+The port registers were already late at the tree stage, before any gate delay.
+On the tree stage's database (placement estimates, SS unless named, with the port
+registers taken as sign-off describes them, 1,022 of them), in this run's first
+start at cbaa2b9 and in its second at c7a627f:
+
+============================  ==========================  ====================
+Figure                        cbaa2b9                     c7a627f
+============================  ==========================  ====================
+Worst port register           56.4 ps after the mean      25.7 ps
+Worst port register, FF       44.6 ps                     28.0 ps
+Latest register               619.5 ps                    601.6 ps
+Branch delay buffers          2                           3
+Top mean, partitions' mean    557.3 and 590.5 ps          574.7 and 590.5 ps
+============================  ==========================  ====================
+
+The late registers sat under two clock gates. The AXI write gate ``_53915_``
+clocked 164 port registers through a gated tree three levels deep below its leaf, 38 ps after
+the mean on average. The configuration read data's gate ``_53819_`` sat 134 um
+from the leaf that the tree builder gave it. The tree stage now hangs a gate more
+than 50 um from its leaf on the nearest leaf where that is less than half as far
+(eight gates moved), and taps a gate of port registers one level higher where its
+registers are over 30 ps late, its enable has over 100 ps of slack, and the new
+driver is no farther from it (``_53915_``). A first form of the lift without the
+distance condition tapped ``_53819_`` from a buffer 125 um away, which made every
+register below that buffer about 20 ps later.

@@ -10,43 +10,37 @@ tag SRAM and four data SRAMs.
 
 ![Top level, routed](runs/pictures/hiz_cache_routed.png)
 
-The design is not signed off. The latest build is the twelfth run of `make signoff`, in a fresh
-clone at commit e419086 with an empty HOME ("Sign-off from a clean checkout", twelfth run). The
-partition's stages and the top's synthesis were built in that clone by make just before, from
-inputs of the same content, and kept. The partition gave SIGNOFF PASS once the row of its clock
-slew, which nothing failed any more, was removed from the pending list and its sign-off was run
-again (41.3 ps of worst register clock slew at TT against 60 ps). The top routed with no marker.
-Its sign-off gave SIGNOFF OPEN with slack alone open: setup -60.4 ps at SS on 40 endpoints, and
-hold -7.7 ps at FF on 4. Every other check passed, the level check included.
-Flat timing now meets the insertion delay (563.0 ps against 595 ps) and the skew (89.9 ps against
-100 ps), and misses setup (-60 ps at SS on 47 endpoints) and hold (-8 ps at FF on 6). Every miss
-is listed in `signoff/pending` with its figure.
+The design is not signed off. `make signoff` from a clean checkout of ac0fdca failed at the top on
+items that the pending list does not cover. The routing check found 344, 2,430 and 867
+corner-to-corner spacing markers on M2, M3 and M4, and the kit's DRC deck 271 and 1,621 on M2 and
+M3. Ten wires of the database, all on M2, were missing from the GDS (the DRC and LVS checks'
+`gds/wires`). Five of 1,022 port registers were clocked up to 54.9 ps from the mean arrival at SS,
+against 5% of the period (45.5 ps). Two causes were found ("Sign-off from a clean checkout",
+fourteenth run):
 
-Since the eleventh run the miss tracker's error report has an address lookup of its own, each
-partition clock pin has a buffer of its own beside the root, and a tree buffer whose loads reach
-beyond 50 um gives its far loads to a copy ("Top clock pins and the error lookup"). These are in
-the twelfth run. A later commit, ee4455b, repairs hold a second time at the end of the top's
-global route. On the twelfth run's tree database that stage then ends at +8.0 ps of hold instead
-of -11.7 ps, on the path that misses hold at sign-off. That change has not been routed.
+* The threshold swap stage wrote its database after extracting the routed wires in the same
+  session, and extraction drops the detailed router's patches. The wires are now extracted in a
+  session of their own (cbaa2b9).
+* The tree stage left two clock gates' port registers late: the AXI write gate's registers sat
+  below a gated tree three levels deep, and the configuration read data's gate hung on a leaf 134 um away. The tree
+  stage now hangs a gate on its nearest leaf when its own is far, and taps a late port-register
+  gate higher (c7a627f). On the tree stage's database the worst port register moved from 56.4 to
+  25.7 ps after the mean at SS, on placement estimates. The gate delays after the tree and at
+  global route also keep each port register 10 ps inside its window (cbaa2b9).
 
-A stage after the top's detailed route now swaps threshold flavours on the routed database, which
-keeps every wire (1f817a0). On the twelfth run's routed top it took setup from -60.4 to -38.4 ps,
-on two clock gate enables, and hold from -8.7 to +3.1 ps ("Top threshold swap and the accept
-buffer"). Two later RTL changes take the update port's valid and the eviction buffer's error
-register off those two gates' enables, and the global route stage now delays the clock of a gate
-whose enable still fails on its wires. With all three, the top's global route read -24.7 ps of
-setup and +8.1 ps of hold in a trial that was not routed (trial 11 of that record). The
-thirteenth run of `make signoff`, which has the swap stage but neither RTL change, routed the top
-with no marker, and its final database reads -37.0 ps of setup on those two gates and +3.0 ps of
-hold ("Sign-off from a clean checkout", thirteenth run). Its sign-off's slack check read -41.4 ps of
-setup on 3 endpoints and no hold miss. The rest of that sign-off had not ended when this was
-written.
+A fourteenth run of `make signoff` with both fixes had not ended when this was written; until it
+does, the top's routing, DRC, LVS and clock checks are open. The last run whose top sign-off ended
+is the twelfth, at e419086, before the swap stage: SIGNOFF OPEN with slack alone open, and every
+other check passed, the level check included. Every miss that a run has measured is listed in
+`signoff/pending` with its figure.
+
+Status:
 
 * Closed: the specification and its review, the protocol models, the RTL of both levels, the
   testbench with its mutant and coverage checks, the constraints of both modes, the partition's
-  sign-off, every top check except slack, and the clock insertion delay and skew across both
-  levels.
-* Open: the top's setup and hold, flat setup and hold, and the sustained rate with misses above 1%.
+  sign-off, and the clock insertion delay and skew across both levels (twelfth run).
+* Open: the top's routing, DRC, LVS and clock checks until a run with both fixes ends, the top's
+  setup and hold, flat setup and hold, and the sustained rate with misses above 1%.
 
 ## Targets
 
@@ -64,7 +58,7 @@ Figures from the twelfth run unless the row names another; the partition's are f
 | Hold at SS and FF, top | slack at least 0 | no endpoint misses at SS or FF, in both modes | yes | thirteenth run, slack check |
 | Flat timing, both levels | slack at least 0 | setup -60 ps SS on 47 endpoints, hold -8 ps FF on 6; shift mode meets both | no | flat timing script |
 | Clock insertion delay | at most 595 ps | 473.0 to 563.0 ps at SS | yes | flat timing script |
-| Skew across the hierarchy | at most 100 ps | 89.9 ps flat; 74.9 ps at the top's registers and port-register skew 29.3 ps | yes | flat timing script and sign-off |
+| Skew across the hierarchy | at most 100 ps; port registers within 5% of the period (45.5 ps) of the mean | 89.9 ps flat; 74.9 ps at the top's registers and port-register skew 29.3 ps in the twelfth run; port-register skew 54.9 ps at SS at ac0fdca | no | flat timing script and sign-off; clean checkout of ac0fdca |
 | SLVT share | at most 35% | partition 11.6%, top 14.2% | yes | SLVT script |
 | Partition starting utilization | 54% | 54.3% inside the frozen outline | yes | utilization script |
 | Outline | die 149.904 x 110.160 um and 345.384 x 266.760 um | 16,513.4 um2 and 92,134.6 um2 as frozen | yes | sign-off goals and floorplan check |
@@ -77,7 +71,7 @@ Figures from the twelfth run unless the row names another; the partition's are f
 | Coverage | 90% of lines and branches | top 99.7% and 99.5%, partition 99.6% and 99.6% | yes | twelfth run |
 | Scan shift | every chain | the partition's 4 chains, and the 20 chains of the top with its partitions, shift | yes | scan shift script |
 | No control output unknown after reset | every control output | passes | yes | four-state script |
-| DRC and LVS | clean | both levels pass; the top's route ended with no marker | yes | twelfth run |
+| DRC and LVS | clean | both levels passed in the twelfth run; at ac0fdca the top's DRC found 271 M2.S.6 and 1,621 M3.S.6 markers and more, and 10 database wires on M2 missing from the GDS | no | twelfth run; clean checkout of ac0fdca |
 
 Each run is recorded under `runs/` with its title as given here, and the table of
 runs is there too. The SRAMs and register files have only a typical timing view, so
