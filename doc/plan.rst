@@ -941,17 +941,21 @@ die                                      345.384 x 266.760 um (top level placeme
                                          run 3)
 partition clock tree                     325.4 ps of latency and 58.1 ps of skew at its
                                          own registers at SS (partition sign-off,
-                                         twelfth run of make signoff)
+                                         twelfth and fourteenth runs of make
+                                         signoff)
 top trunk                                263 ps from the pin to the root's output at SS,
                                          71 ps of it the driving cell into the climb to
                                          the arm, with the first trunk of five BUFx16f
                                          (top level clock tree and routing, section
                                          Trunk and root), and 242.4 ps to the clock pin
                                          of ``u_bank0`` with the two BUFx24 of run 5
-insertion delay, both levels             473.0 to 563.0 ps at SS against the 595 ps
-                                         limit, 89.9 ps of skew against 100 ps
-                                         (flat timing, twelfth run of make
+insertion delay, both levels             472.9 to 552.0 ps at SS against the 595 ps
+                                         limit, 79.2 ps of skew against 100 ps
+                                         (flat timing, fourteenth run of make
                                          signoff)
+top port registers                       32.6 ps from the mean arrival at worst,
+                                         against 45.5 ps (top sign-off,
+                                         fourteenth run of make signoff)
 partition power                          41.1 mW on the workload (estimate), 0.291%
                                          static drop on VDD and 0.222% on VSS
                                          (partition grid, clock leaves and repair

@@ -25,16 +25,16 @@ hiz_cache,bench_test_latency_spread,0
 hiz_cache,bench_test_miss_rate,0.0405
 hiz_cache,bench_update_miss_rate,0.0381
 hiz_cache,bench_updates_per_cycle,0.5
-hiz_cache,cell_area_um2,6154.19
+hiz_cache,cell_area_um2,6140.59
 hiz_cache,core_area_um2,89962.3
 hiz_cache,die_area_um2,92134.6
 hiz_cache,excepted_endpoints,290
 hiz_cache,exceptions,15
-hiz_cache,hold_slack_ns,-0.007738
+hiz_cache,hold_slack_ns,0.006299
 hiz_cache,max_delays_ns,0.909
 hiz_cache,period_ns,0.909
-hiz_cache,power_mw,203.586
-hiz_cache,setup_slack_ns,-0.06035
-hiz_cache,synth_cells,32306
-hiz_cache,timed_endpoints,33300
-hiz_cache,wire_length_um,574318
+hiz_cache,power_mw,203.937
+hiz_cache,setup_slack_ns,0.008833
+hiz_cache,synth_cells,31668
+hiz_cache,timed_endpoints,33294
+hiz_cache,wire_length_um,540601

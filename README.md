@@ -10,68 +10,69 @@ tag SRAM and four data SRAMs.
 
 ![Top level, routed](runs/pictures/hiz_cache_routed.png)
 
-The design is not signed off. `make signoff` from a clean checkout of ac0fdca failed at the top on
-items that the pending list does not cover. The routing check found 344, 2,430 and 867
-corner-to-corner spacing markers on M2, M3 and M4, and the kit's DRC deck 271 and 1,621 on M2 and
-M3. Ten wires of the database, all on M2, were missing from the GDS (the DRC and LVS checks'
-`gds/wires`). Five of 1,022 port registers were clocked up to 54.9 ps from the mean arrival at SS,
-against 5% of the period (45.5 ps). Two causes were found ("Sign-off from a clean checkout",
-fourteenth run):
+The design is not signed off. The latest build is the fourteenth run of `make signoff`, in a fresh
+clone at c7a627f with an empty HOME, on a machine whose build cache was empty, so both levels were
+built in it ("Sign-off from a clean checkout", fourteenth run). The partition gave SIGNOFF PASS. The
+top's sign-off in the run failed only on its pending row for slack, under which nothing failed any
+more: setup +8.8 ps at SS and hold +6.3 ps at FF. The row was removed (8f481ce) and the top's
+sign-off was run again on the same build, with `--record`: SIGNOFF PASS, 28 checks passed.
+Flat timing fails: setup -31 ps at SS on 460 endpoints, from the top's reset synchronizer into
+the partitions, and hold -1 ps at FF on 2 endpoints inside two partitions. Every other project check passed. Every miss is listed in
+`signoff/pending` with its figure.
+
+That run mends the top's failures of a clean checkout of ac0fdca, whose routing check found 344,
+2,430 and 867 corner-to-corner spacing markers on M2, M3 and M4, whose DRC and LVS found 10 wires
+of the database missing from the GDS, and whose clock check found port registers up to 54.9 ps
+from the mean arrival at SS against 45.5 ps. It had two causes:
 
 * The threshold swap stage wrote its database after extracting the routed wires in the same
   session, and extraction drops the detailed router's patches. The wires are now extracted in a
-  session of their own (cbaa2b9).
+  session of their own (cbaa2b9). The routing, DRC and LVS checks pass in the fourteenth run.
 * The tree stage left two clock gates' port registers late: the AXI write gate's registers sat
-  below a gated tree three levels deep, and the configuration read data's gate hung on a leaf 134 um away. The tree
-  stage now hangs a gate on its nearest leaf when its own is far, and taps a late port-register
-  gate higher (c7a627f). On the tree stage's database the worst port register moved from 56.4 to
-  25.7 ps after the mean at SS, on placement estimates. The gate delays after the tree and at
-  global route also keep each port register 10 ps inside its window (cbaa2b9).
-
-A fourteenth run of `make signoff` with both fixes had not ended when this was written; until it
-does, the top's routing, DRC, LVS and clock checks are open. The last run whose top sign-off ended
-is the twelfth, at e419086, before the swap stage: SIGNOFF OPEN with slack alone open, and every
-other check passed, the level check included. Every miss that a run has measured is listed in
-`signoff/pending` with its figure.
+  below a gated tree three levels deep, and the configuration read data's gate hung on a leaf
+  134 um away. The tree stage now hangs a gate on its nearest leaf when its own is far, and taps a
+  late port-register gate higher (c7a627f). The gate delays after the tree and at global route
+  keep each port register 10 ps inside its window (cbaa2b9). In the fourteenth run the worst port
+  register is 32.6 ps from the mean.
 
 Status:
 
 * Closed: the specification and its review, the protocol models, the RTL of both levels, the
   testbench with its mutant and coverage checks, the constraints of both modes, the partition's
-  sign-off, and the clock insertion delay and skew across both levels (twelfth run).
-* Open: the top's routing, DRC, LVS and clock checks until a run with both fixes ends, the top's
-  setup and hold, flat setup and hold, and the sustained rate with misses above 1%.
+  sign-off, the top's sign-off (fourteenth run, the second sign-off), and the clock insertion
+  delay and skew across both levels.
+* Open: flat setup and hold, and the sustained rate with misses above 1%.
 
 ## Targets
 
-Figures from the twelfth run unless the row names another; the partition's are from its second sign-off in that run, with the pending list of commit 92c024b.
+Figures from the fourteenth run unless the row names another; the top's sign-off figures are from its first sign-off in that run, which the second repeats on the same build.
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
 | Quad tests a cycle | at least 2.0 | 2.0000 in the bench (4% misses, 100-cycle memory, seed 1); 1.9872 to 1.9978 in three other seeds at 4%, 1.9604 to 1.9924 at 5%; 2.0000 in every seed up to 1% | no | bench run `workload`; sustained-rate sweep (section Throughput of the specification) |
 | Updates a cycle | at least 0.5 | 0.5000 in the bench; 0.4974 to 0.4992 in three other seeds at 4% | no | as above |
 | Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles in every bank, spread 0 | yes | latency per bank script |
-| Setup at SS, partition | slack at least 0 | +0.6 ps (extracted) | yes | twelfth run |
-| Hold at SS and FF, partition | slack at least 0 | +31.1 ps SS, +2.5 ps FF | yes | twelfth run |
-| Clock slew, partition | at most 60 ps at TT | 41.3 ps | yes | twelfth run |
-| Setup at SS, top | slack at least 0 | -41.4 ps on 3 of 16,348 endpoints (extracted), all clock gate enables behind upd_valid and the eviction buffer's error register | no | thirteenth run, slack check |
-| Hold at SS and FF, top | slack at least 0 | no endpoint misses at SS or FF, in both modes | yes | thirteenth run, slack check |
-| Flat timing, both levels | slack at least 0 | setup -60 ps SS on 47 endpoints, hold -8 ps FF on 6; shift mode meets both | no | flat timing script |
-| Clock insertion delay | at most 595 ps | 473.0 to 563.0 ps at SS | yes | flat timing script |
-| Skew across the hierarchy | at most 100 ps; port registers within 5% of the period (45.5 ps) of the mean | 89.9 ps flat; 74.9 ps at the top's registers and port-register skew 29.3 ps in the twelfth run; port-register skew 54.9 ps at SS at ac0fdca | no | flat timing script and sign-off; clean checkout of ac0fdca |
-| SLVT share | at most 35% | partition 11.6%, top 14.2% | yes | SLVT script |
+| Setup at SS, partition | slack at least 0 | +0.6 ps (extracted) | yes | fourteenth run |
+| Hold at SS and FF, partition | slack at least 0 | +31.1 ps SS, +2.5 ps FF | yes | fourteenth run |
+| Clock slew, partition | at most 60 ps at TT | 41.3 ps | yes | fourteenth run |
+| Setup at SS, top | slack at least 0 | +8.8 ps (extracted) | yes | fourteenth run |
+| Hold at SS and FF, top | slack at least 0 | +15.6 ps SS, +6.3 ps FF, in both modes | yes | fourteenth run |
+| Flat timing, both levels | slack at least 0 | setup -31 ps SS on 460 endpoints, hold -1 ps FF on 2; shift mode meets both | no | flat timing script |
+| Clock insertion delay | at most 595 ps | 472.9 to 552.0 ps at SS | yes | flat timing script |
+| Skew across the hierarchy | at most 100 ps; port registers within 5% of the period (45.5 ps) of the mean | 79.2 ps flat; 59.8 ps at the top's registers and port-register skew 32.6 ps | yes | flat timing script and sign-off |
+| SLVT share | at most 35% | partition 11.6%, top 12.4% | yes | SLVT script |
 | Partition starting utilization | 54% | 54.3% inside the frozen outline | yes | utilization script |
 | Outline | die 149.904 x 110.160 um and 345.384 x 266.760 um | 16,513.4 um2 and 92,134.6 um2 as frozen | yes | sign-off goals and floorplan check |
 | Plain channels | at most 12 um | none wider (12 gaps) | yes | channel script |
 | Partition pins on top tracks | every pin | 2,288 of 2,288 | yes | pin track script |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | top 2.462%, partition 0.258% | yes | twelfth run |
-| Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 32,950 placed and routed | yes | twelfth run |
-| Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 32,306 synthesized, 40,200 placed and routed | yes | twelfth run |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90% in control, partition 96.7% and 100% | yes | twelfth run |
-| Coverage | 90% of lines and branches | top 99.7% and 99.5%, partition 99.6% and 99.6% | yes | twelfth run |
+| Static IR drop | 3% (2.5% top, 0.5% partition) | top 2.463%, partition 0.258% | yes | fourteenth run |
+| Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,270 synthesized, 32,950 placed and routed | yes | fourteenth run |
+| Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 31,668 synthesized, 40,041 placed and routed | yes | fourteenth run |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90% in control, partition 96.7% and 100% | yes | fourteenth run |
+| Coverage | 90% of lines and branches | top 99.7% and 99.5%, partition 99.6% and 99.6% | yes | fourteenth run |
 | Scan shift | every chain | the partition's 4 chains, and the 20 chains of the top with its partitions, shift | yes | scan shift script |
 | No control output unknown after reset | every control output | passes | yes | four-state script |
-| DRC and LVS | clean | both levels passed in the twelfth run; at ac0fdca the top's DRC found 271 M2.S.6 and 1,621 M3.S.6 markers and more, and 10 database wires on M2 missing from the GDS | no | twelfth run; clean checkout of ac0fdca |
+| DRC and LVS | clean | both levels pass; the top's route ended with no marker | yes | fourteenth run |
 
 Each run is recorded under `runs/` with its title as given here, and the table of
 runs is there too. The SRAMs and register files have only a typical timing view, so
@@ -93,7 +94,7 @@ protocol models.
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make bank-views` | the partition to GDS, with its LEF, Liberty (SS, TT, FF), netlist and SPEF |
 | `make top-final` | the top to GDS on the partition's views (and the partition first) |
-| `make signoff` | both levels to GDS, the sign-off command at both levels, and the project's checks (about 7 h on 15 cores for a whole run: in the twelfth run the partition to its views took 1 h 25 min, the top to global route 50 min, and the top's detailed route over 2 h 50 min before its fourth pass ended) |
+| `make signoff` | both levels to GDS, the sign-off command at both levels, and the project's checks (about 5 h on 15 cores for a whole run: in the fourteenth run the partition to its views took 56 min, the top from its floorplan to global route 36 min, its detailed route 1 h 23 min and its sign-off 57 min; in the thirteenth run the top's detailed route alone took 6 h 10 min) |
 | `make scan-shift`, `four-state`, `flat-timing`, `utilization`, `channels`, `slvt`, `pin-tracks`, `latency-per-bank` | one project check each |
 | `make bumps` | writes the bump feed points of the top's grid into its sign-off configuration |
 
