@@ -809,11 +809,16 @@ ahb_crossing).
 ===============  ==============================================================
 Run              Cases
 ===============  ==============================================================
-workload         the sustained load of section Throughput, spread over the
-                 banks, with 4% of tests and updates to absent lines
-                 (``+miss_percent``) and a memory that answers after 100
-                 cycles, each result checked and each tag returned once on
-                 its port, rates and miss rates printed, activity for power
+workload         the sustained load of section Throughput on all four ways of
+                 16 sets of each bank, warmed until every line hits, in nine
+                 windows of 20,000 cycles (one without misses, then four
+                 seeds each with 2% and 4% of tests and updates to absent
+                 lines in any set, or one window at ``+miss_percent``), a
+                 memory that answers after 100 cycles, each result checked
+                 and each tag returned once on its port, an ambiguous
+                 verdict on a working line an error while no absent request
+                 has named its set, lowest rates and highest miss rates
+                 printed, activity for power
 latency          single tests to each bank with the line present and absent,
                  largest latency and spread between banks printed
 core_reset       core reset in mid-traffic with reads and a split write

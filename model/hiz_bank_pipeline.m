@@ -15,13 +15,17 @@ const
 
   -- Rule switches. The checked model sets all of them to true, and model/run.sh
   -- clears one at a time to show the failure that each rule prevents.
-  FILL_WAITS_FOR_LOOKUPS: true;
-  FILL_BLOCKS_NEW_ACCESS: true;
+  FILL_WAITS_FOR_UPDATES: true;
+  FILL_BLOCKS_NEW_UPDATES: true;
   VICTIM_SKIPS_MERGES: true;
   VICTIM_SKIPS_FILLS: true;
   ENTRY_KEPT_FOR_WINDOW: true;
   MERGE_REARMS_WRITE: true;
   TEST_WAITS_FOR_UPDATE: true;
+  STALE_TEST_MISS_DROPPED: true;
+
+  -- A test miss for the line of a fill confirmed at this edge or the next STALE_EDGES is dropped
+  STALE_EDGES: 3;
 
 type
   line_t: scalarset(LINES);
@@ -133,6 +137,8 @@ var
   outstanding: array [line_t] of boolean;
   fill_sent: array [line_t] of boolean;
   fill_wait: 0..FILL_WAIT_LIMIT+1;
+  confirmed_line: line_t;
+  confirmed_age: 0..STALE_EDGES+1;
 
 -- Data helpers
 
@@ -219,9 +225,10 @@ begin
   return kind = OP_TEST | kind = OP_UPDATE;
 end;
 
-function lookups_in_flight(): boolean;
+-- Tests change nothing, so a fill waits only for updates
+function updates_in_flight(): boolean;
 begin
-  return is_lookup(stage3.kind) | is_lookup(stage4.kind) | is_lookup(stage5.kind);
+  return stage3.kind = OP_UPDATE | stage4.kind = OP_UPDATE | stage5.kind = OP_UPDATE;
 end;
 
 function outstanding_count(): 0..LINES;
@@ -280,7 +287,7 @@ end;
 
 function fill_holds_set(): boolean;
 begin
-  if FILL_BLOCKS_NEW_ACCESS then
+  if FILL_BLOCKS_NEW_UPDATES then
     return fill.phase != FILL_IDLE;
   else
     return fill.phase != FILL_IDLE & fill.phase != FILL_WAIT;
@@ -343,6 +350,8 @@ end;
 procedure confirm_fill(l: line_t);
 begin
   drop_bank_miss(l);
+  confirmed_line := l;
+  confirmed_age := STALE_EDGES + 1;
   outstanding[l] := false;
   fill_sent[l] := false;
   undefine fill;
@@ -386,6 +395,8 @@ begin
     fill_sent[l] := false;
   end;
   fill_wait := 0;
+  undefine confirmed_line;
+  confirmed_age := 0;
 end;
 
 -- One clock edge. Every decision reads the registers as they were before the edge.
@@ -451,7 +462,7 @@ procedure clock_edge(credit: boolean);
       confirm_fill(l);
       issued := true;
     elsif fill.phase = FILL_WAIT
-          & (!FILL_WAITS_FOR_LOOKUPS | !lookups_in_flight())
+          & (!FILL_WAITS_FOR_UPDATES | !updates_in_flight())
           & victim_exists() then
       victim := victim_of();
       next3.kind := OP_FILL_READ;
@@ -489,7 +500,7 @@ procedure clock_edge(credit: boolean);
       issued := true;
     end;
 
-    if !issued & test_queue.valid & !lock
+    if !issued & test_queue.valid
        & (!TEST_WAITS_FOR_UPDATE | !(update_queue.valid & update_queue.line = test_queue.line)) then
       next3.kind := OP_TEST;
       next3.line := test_queue.line;
@@ -699,6 +710,7 @@ procedure clock_edge(credit: boolean);
         undefine miss;
         miss.valid := false;
       elsif outstanding_count() < TRACKER_ENTRIES then
+        assert !cached(miss.line) "miss sent for a line that the bank holds";
         outstanding[miss.line] := true;
         undefine miss;
         miss.valid := false;
@@ -716,9 +728,18 @@ procedure clock_edge(credit: boolean);
           end;
         end;
       end;
-      if !found & test_miss then
+      if !found & test_miss
+         & !(STALE_TEST_MISS_DROPPED & confirmed_age > 0 & confirmed_line = test_miss_line) then
         miss.valid := true;
         miss.line := test_miss_line;
+      end;
+    end;
+
+    -- Age the last confirmation
+    if confirmed_age > 0 then
+      confirmed_age := confirmed_age - 1;
+      if confirmed_age = 0 then
+        undefine confirmed_line;
       end;
     end;
 

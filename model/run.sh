@@ -86,13 +86,14 @@ check_counterexample messages SEARCH_EVICT_QUEUE "read issued for a line whose w
 check_counterexample messages WRITE_IN_AGE_ORDER "line not cached has its newest copy outside"
 
 # Pipeline rules
-check_counterexample bank_pipeline FILL_WAITS_FOR_LOOKUPS "merge entry points at its own way"
-check_counterexample bank_pipeline FILL_BLOCKS_NEW_ACCESS "fill read issues within the wait limit"
+check_counterexample bank_pipeline FILL_WAITS_FOR_UPDATES "merge entry points at its own way"
+check_counterexample bank_pipeline FILL_BLOCKS_NEW_UPDATES "fill read issues within the wait limit"
 check_counterexample bank_pipeline VICTIM_SKIPS_MERGES "no update lost once the bank is idle"
 check_counterexample bank_pipeline VICTIM_SKIPS_FILLS "no update lost once the bank is idle"
 check_counterexample bank_pipeline ENTRY_KEPT_FOR_WINDOW "test sees a copy older than an earlier update"
 check_counterexample bank_pipeline MERGE_REARMS_WRITE "no update lost once the bank is idle"
 check_counterexample bank_pipeline TEST_WAITS_FOR_UPDATE "test sees a copy older than an earlier update"
+check_counterexample bank_pipeline STALE_TEST_MISS_DROPPED "miss sent for a line that the bank holds"
 
 if [[ $failures -ne 0 ]]; then
   echo "model: $failures check(s) failed"

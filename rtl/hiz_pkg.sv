@@ -3,7 +3,7 @@
 package hiz_pkg;
 
   // merge buffer entries in every bank
-  localparam int MERGE_DEPTH = 4;
+  localparam int MERGE_DEPTH = 5;
 
   // address fields
   localparam int QUAD_ADDR_W = 20;
@@ -56,8 +56,8 @@ package hiz_pkg;
 
   // partition queue depths, the top's credit counts
   localparam int BANK_REQ_DEPTH = 4;
-  localparam int BANK_UPD_DEPTH = 4;
-  localparam int BANK_FILL_DEPTH = 2;
+  localparam int BANK_UPD_DEPTH = 3;
+  localparam int BANK_FILL_DEPTH = 1;
   localparam int TOP_MISS_DEPTH = 2;
   localparam int TOP_EVICT_DEPTH = 1;
 

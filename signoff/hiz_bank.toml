@@ -1,6 +1,9 @@
 include = "signoff/hiz_bank.limits.toml"
 design = "designs/hiz_bank.json"
 
+# The sustained workload runs about 233,000 cycles, which the gate-level runs take minutes to simulate
+patience = 3
+
 [files]
 synth = "build/hiz_bank/synth/1_synth.v"
 odb = "build/hiz_bank/final.odb"

@@ -1,6 +1,9 @@
 include = ["signoff/hiz_cache.limits.toml", "signoff/hiz_cache_bumps.toml"]
 design = "design.json"
 
+# The sustained workload runs about 233,000 cycles, which the gate-level runs take minutes to simulate
+patience = 3
+
 [files]
 synth = "build/hiz_cache/synth/1_synth.v"
 odb = "build/hiz_cache/final.odb"

@@ -1255,25 +1255,304 @@ module hiz_cache_tb;
     end
   endfunction
 
+  // sustained workload state
+  bit workload_running;
+  bit workload_load;
+  int workload_turn [2];
+  int workload_update_bank;
+  bit working_quad [int];
+  bit absent_named [4][256];
+  bit [63:0] workload_sent [2][$];
+  longint workload_seen [2];
+  quad_t probe_quad [2][int];
+  bit probe_hit [int];
+
+  // Choose every way of 16 sets of each bank. The tags spread each bank's lines evenly over
+  // the 16 AWIDs, as a screen region does. A line whose tiles are all unknown is replaced by
+  // one of the same AWID, because no test can show that it hits.
+  function automatic void choose_working_set();
+    quad_t quad;
+    int tag;
+    clear_pools();
+    working_quad.delete();
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        for (int way = 0; way < 4; way++) begin
+          tag = 100 + 64 * b + 4 * i + way;
+          quad = quad_of(2'(b), 10'(tag), 8'(16 * i + 5 * b));
+          while (has_valid_tile(quad) == 0) begin
+            tag += 256;
+            quad = quad_of(2'(b), 10'(tag), 8'(16 * i + 5 * b));
+          end
+          pool[b].push_back(quad);
+          pool_set[b][set_of(quad)] = 1;
+          working_quad[int'(quad)] = 1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit has_valid_tile(quad_t quad);
+    line_t line;
+    line = model.line_value(quad);
+    for (int i = 0; i < 4; i++) begin
+      if (line[32*i + 30 +: 2] == 2'b01) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Mark the set of an absent request. Its fill can evict a working line there, so no
+  // test of that set, in flight or later, may still count the line as cached.
+  function automatic void mark_absent_set(quad_t quad);
+    int bank;
+    int set;
+    bank = bank_of(quad);
+    set = set_of(quad);
+    if (absent_named[bank][set]) begin
+      return;
+    end
+    absent_named[bank][set] = 1;
+    for (int p = 0; p < 2; p++) begin
+      foreach (model.pending[p][tag]) begin
+        if (bank_of(model.pending[p][tag].quad) == bank && set_of(model.pending[p][tag].quad) == set) begin
+          model.pending[p][tag].strict = 0;
+        end
+      end
+    end
+  endfunction
+
+  // pick a line of a bank that no request has named, in any set
+  function automatic quad_t workload_absent_quad(int bank);
+    quad_t quad;
+    do begin
+      quad = quad_of(2'(bank), 10'(random_range(0, 1023)), 8'(random_range(0, 255)));
+    end while (working_quad.exists(int'(quad)) || touched.exists(int'(quad)));
+    touched[int'(quad)] = 1;
+    mark_absent_set(quad);
+    return quad;
+  endfunction
+
+  // Offer the load between edges. Each port keeps one test behind the one on the
+  // port, so that the next test follows an accepted one in the next cycle.
+  task automatic drive_workload();
+    quad_t quad;
+    bit absent;
+    int bank;
+    bit [63:0] request;
+    bit [143:0] update;
+    while (workload_running) begin
+      @(negedge core_clk);
+
+      // clear the strict check of tests just accepted in a marked set
+      for (int p = 0; p < 2; p++) begin
+        while (workload_sent[p].size() > 0 && workload_seen[p] < port_tests[p]) begin
+          request = workload_sent[p].pop_front();
+          workload_seen[p]++;
+          if (absent_named[bank_of(request[19:0])][set_of(request[19:0])] && model.pending[p].exists(int'(request[63:56]))) begin
+            model.pending[p][int'(request[63:56])].strict = 0;
+          end
+        end
+      end
+      if (!workload_load) begin
+        continue;
+      end
+
+      // send tests, t0 to banks 0 and 2, t1 to banks 1 and 3
+      for (int p = 0; p < 2; p++) begin
+        while (test_queue[p].size() < 2) begin
+          bank = p + 2 * workload_turn[p];
+          workload_turn[p] = 1 - workload_turn[p];
+          absent = absent_turn();
+          quad = absent ? workload_absent_quad(bank) : pick_quad(bank);
+          request = new_test(p, quad);
+          if (request[23:20] == 4'h0) begin
+            request[23:20] = 4'(random_range(1, 15));
+          end
+          push_test(p, request, 0, absent);
+          workload_sent[p].push_back(request);
+        end
+      end
+
+      // send an update every second cycle, to the banks in turn
+      if (cycle % 2 == 0 && update_queue.size() < 4) begin
+        bank = workload_update_bank;
+        workload_update_bank = (workload_update_bank + 1) % 4;
+        absent = absent_turn();
+        quad = absent ? workload_absent_quad(bank) : pick_quad(bank);
+        update = new_update(quad);
+        if (update[23:20] == 4'h0) begin
+          update[23:20] = 4'(random_range(1, 15));
+        end
+        push_update(update, 0, absent);
+      end
+    end
+  endtask
+
+  // note which probed lines answered with a decided verdict
+  task automatic watch_probes();
+    int tag;
+    quad_t quad;
+    bit [1:0] verdict;
+    while (workload_running) begin
+      @(posedge core_clk);
+      for (int p = 0; p < 2; p++) begin
+        tag = int'(result_data[p][7:0]);
+        if (result_valid[p] && probe_quad[p].exists(tag)) begin
+          quad = probe_quad[p][tag];
+          probe_quad[p].delete(tag);
+          for (int i = 0; i < 4; i++) begin
+            verdict = result_data[p][8 + 2*i +: 2];
+            if (verdict == CULL || verdict == ACCEPT) begin
+              probe_hit[int'(quad)] = 1;
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // put a list of quads in random order
+  function automatic void shuffle_quads(ref quad_t quads [$]);
+    quad_t held;
+    int other;
+    for (int i = quads.size() - 1; i > 0; i--) begin
+      other = random_range(0, i);
+      held = quads[i];
+      quads[i] = quads[other];
+      quads[other] = held;
+    end
+  endfunction
+
+  // Probe the working set until every line has hit in one round. Lines that answer
+  // ambiguous are probed again once the reads in flight have landed. Each round goes
+  // in a new random order, because the victim pointer is shared by the sets of a bank,
+  // and refills of two sets in a fixed order can keep missing the way that holds an
+  // absent line, so that the working lines of those sets evict each other for ever.
+  task automatic warm_working_set(int window, int limit, output bit warm);
+    quad_t all [$];
+    quad_t round [$];
+    quad_t missed [$];
+    bit [63:0] request;
+    int port;
+    int rounds;
+    longint start;
+    start = cycle;
+    warm = 0;
+    for (int b = 0; b < 4; b++) begin
+      foreach (pool[b][i]) begin
+        all.push_back(pool[b][i]);
+      end
+    end
+    round = all;
+    rounds = 0;
+    forever begin
+      probe_hit.delete();
+      shuffle_quads(round);
+      foreach (round[i]) begin
+        port = bank_of(round[i]) % 2;
+        request = probe_test(port, round[i], 0);
+        probe_quad[port][int'(request[63:56])] = round[i];
+        push_test(port, request, 0);
+      end
+      wait_drained(4000);
+      wait_cycles(1);
+      rounds++;
+      missed.delete();
+      foreach (round[i]) begin
+        if (!probe_hit.exists(int'(round[i]))) begin
+          missed.push_back(round[i]);
+        end
+      end
+      if (missed.size() == 0 && round.size() == all.size()) begin
+        warm = 1;
+        break;
+      end
+      if (cycle - start > limit) begin
+        report_error(cycle, $sformatf("window %0d: working set not hit in one round within %0d cycles, %0d lines missed in round %0d", window, limit,
+                                      missed.size(), rounds));
+        return;
+      end
+      if (missed.size() == 0) begin
+        round = all;
+      end else begin
+        round = missed;
+        wait_cycles(10);
+        while (memory_knobs.reads_outstanding > 0) begin
+          wait_cycles(1);
+        end
+        wait_cycles(40);
+      end
+    end
+    $display("INFO cycle %0d: window %0d: all %0d working lines hit, after %0d probe rounds in %0d cycles", cycle, window, all.size(), rounds,
+             cycle - start);
+  endtask
+
+  // Wait until memory has seen no read or write for a while, so that no fill from the
+  // last window can still land after the working set is warm again.
+  task automatic wait_memory_quiet(int quiet, int limit);
+    int still;
+    int waited;
+    still = 0;
+    waited = 0;
+    while (still < quiet && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+      if (memory_knobs.reads_outstanding == 0 && memory_knobs.writes_outstanding == 0) begin
+        still++;
+      end else begin
+        still = 0;
+      end
+    end
+    if (still < quiet) begin
+      report_error(cycle, $sformatf("memory traffic did not stop within %0d cycles", limit));
+    end
+  endtask
+
+  function automatic longint working_reads();
+    longint reads;
+    reads = 0;
+    foreach (working_quad[quad]) begin
+      if (memory_knobs.reads_of_quad.exists(quad)) begin
+        reads += memory_knobs.reads_of_quad[quad];
+      end
+    end
+    return reads;
+  endfunction
+
   // run the sustained workload
   task automatic run_workload();
+    real percents [$];
     real miss_percent;
+    bit warm;
+    int window_seed;
     bit [31:0] tests_start;
     bit [31:0] misses_start;
     bit [31:0] tests_end;
     bit [31:0] misses_end;
-    int waited;
-    int missing;
+    longint reads_start;
+    longint strict_start;
+    int marked;
     real test_rate;
     real update_rate;
     real test_miss_rate;
     real update_miss_rate;
-    if (!$value$plusargs("miss_percent=%f", miss_percent)) begin
-      miss_percent = 4.0;
+    real lowest_test_rate;
+    real lowest_update_rate;
+    real highest_test_miss_rate;
+    real highest_update_miss_rate;
+
+    // One window at 0%, then four seeds each at 2% and 4%. A miss percent on the command
+    // line runs one window at that rate instead.
+    if ($value$plusargs("miss_percent=%f", miss_percent)) begin
+      percents.push_back(miss_percent);
+    end else begin
+      percents = '{0.0, 2.0, 2.0, 2.0, 2.0, 4.0, 4.0, 4.0, 4.0};
     end
-    $display("INFO run workload covers: sustained rate of two tests and half an update a cycle with %0.2f%% of tests and updates to absent lines, memory answering after 100 cycles, every result checked, every tag once on its own port (DR-5), miss rates, flush against the model", miss_percent);
-    clear_pools();
-    add_region(0, 0, 16, 16);
+    $display("INFO run workload covers: sustained rate of two tests and half an update a cycle on 16 full sets of each bank, %0d windows of 20000 cycles with 0, 2 and 4%% of tests and updates to absent lines in any set, memory answering after 100 cycles, every result checked, every tag once on its own port (DR-5), miss rates, flush against the model",
+             percents.size());
+    choose_working_set();
     memory_knobs.read_latency_min = 100;
     memory_knobs.read_latency_max = 100;
     memory_knobs.write_latency_min = 100;
@@ -1283,75 +1562,119 @@ module hiz_cache_tb;
     memory_knobs.w_ready_percent = 100;
     memory_knobs.read_send_percent = 100;
     memory_knobs.write_send_percent = 100;
-    model.strict_enabled = 1;
-    test_pattern = PATTERN_PAIRS;
-    test_traffic = 1;
-    update_every = 2;
+    model.strict_enabled = 0;
+    workload_running = 1;
+    workload_load = 0;
+    workload_turn = '{0, 0};
+    workload_update_bank = 0;
+    fork
+      drive_workload();
+      watch_probes();
+    join_none
+    lowest_test_rate = 1.0e9;
+    lowest_update_rate = 1.0e9;
+    highest_test_miss_rate = 0.0;
+    highest_update_miss_rate = 0.0;
 
-    // fill the working set
-    $display("INFO cycle %0d: filling 64 lines a bank, one per set, t0 on banks 0 and 2, t1 on banks 1 and 3", cycle);
-    waited = 0;
-    do begin
-      wait_cycles(50);
-      waited += 50;
-      missing = 0;
+    foreach (percents[w]) begin
+
+      // stop the load and let every fill and write of the last window finish
+      if (w > 0) begin
+        workload_load = 0;
+        model.strict_enabled = 0;
+        wait_drained(4000);
+        wait_memory_quiet(200, 20000);
+      end
+
+      // Bring every working line in again with no set marked. If that fails, every
+      // working set is marked, so that the window still measures without strict checks.
+      $display("INFO cycle %0d: window %0d: probing 64 lines a bank, four ways of 16 sets", cycle, w);
+      warm_working_set(w, 20000, warm);
       for (int b = 0; b < 4; b++) begin
-        foreach (pool[b][i]) begin
-          if (!model.fill_cycle.exists(pool[b][i])) begin
-            missing++;
-          end
+        for (int set = 0; set < 256; set++) begin
+          absent_named[b][set] = !warm && pool_set[b][set];
         end
       end
-    end while (missing > 0 && waited < 6000);
-    if (missing > 0) begin
-      report_error(cycle, $sformatf("%0d working-set quads still not filled", missing));
+
+      // start the load from this window's own random stream
+      window_seed = 100 * seed + w;
+      random_seed(window_seed * 7919 + 17);
+      absent_per_ten_thousand = int'(percents[w] * 100.0);
+      model.strict_enabled = 1;
+      workload_seen[0] = port_tests[0];
+      workload_seen[1] = port_tests[1];
+      workload_load = 1;
+      wait_cycles(500);
+
+      // measure exactly 20000 edges, opened and closed between edges
+      register_read(REG_TESTS, tests_start);
+      register_read(REG_MISSES, misses_start);
+      reads_start = working_reads();
+      strict_start = model.strict_checks;
+      window_tests = 0;
+      window_updates = 0;
+      window_cycles = 0;
+      window_absent_tests = 0;
+      window_absent_updates = 0;
+      @(negedge core_clk);
+      window_active = 1;
+      wait_cycles(20000);
+      @(negedge core_clk);
+      window_active = 0;
+      register_read(REG_TESTS, tests_end);
+      register_read(REG_MISSES, misses_end);
+
+      // report the window
+      test_rate = real'(window_tests) / real'(window_cycles);
+      update_rate = real'(window_updates) / real'(window_cycles);
+      test_miss_rate = real'(misses_end - misses_start) / real'(tests_end - tests_start);
+      update_miss_rate = real'(window_absent_updates) / real'(window_updates);
+      marked = 0;
+      for (int b = 0; b < 4; b++) begin
+        for (int set = 0; set < 256; set++) begin
+          marked += int'(absent_named[b][set] && pool_set[b][set]);
+        end
+      end
+      $display("INFO cycle %0d: window %0d of %0d cycles, %0d tests, %0d updates, %0d tests and %0d updates to absent lines, counters %0d tests %0d misses, %0d reads of working lines, %0d of 64 working sets named by absent requests, %0d strict tile checks",
+               cycle, w, window_cycles, window_tests, window_updates, window_absent_tests, window_absent_updates, tests_end - tests_start,
+               misses_end - misses_start, working_reads() - reads_start, marked, model.strict_checks - strict_start);
+      $display("INFO window %0d: misses %0.1f%%, seed %0d, tests per cycle %0.4f, updates per cycle %0.4f, test miss rate %0.4f, update miss rate %0.4f",
+               w, percents[w], window_seed, test_rate, update_rate, test_miss_rate, update_miss_rate);
+
+      // Report a window below the rates. The rates are judged by sign-off on the lowest window's figures,
+      // so a shortfall does not stop the run.
+      if (window_tests < 2 * window_cycles) begin
+        $display("INFO window %0d below the rate (%0.1f%% misses, seed %0d): %0d tests in %0d cycles, fewer than two a cycle", w, percents[w],
+                 window_seed, window_tests, window_cycles);
+      end
+      if (2 * window_updates < window_cycles) begin
+        $display("INFO window %0d below the rate (%0.1f%% misses, seed %0d): %0d updates in %0d cycles, fewer than one in two cycles", w,
+                 percents[w], window_seed, window_updates, window_cycles);
+      end
+
+      // check the scheduler's bound on miss rates
+      if (test_miss_rate + update_miss_rate / 4.0 >= 0.25) begin
+        report_error(cycle, $sformatf("window %0d: miss rates %0.4f and %0.4f are outside the scheduler's bound", w, test_miss_rate, update_miss_rate));
+      end
+      if (test_rate < lowest_test_rate) lowest_test_rate = test_rate;
+      if (update_rate < lowest_update_rate) lowest_update_rate = update_rate;
+      if (test_miss_rate > highest_test_miss_rate) highest_test_miss_rate = test_miss_rate;
+      if (update_miss_rate > highest_update_miss_rate) highest_update_miss_rate = update_miss_rate;
     end
-    $display("INFO cycle %0d: working set filled after %0d cycles", cycle, waited);
+    $display("FIGURE quad_tests_per_cycle %0.4f", lowest_test_rate);
+    $display("FIGURE updates_per_cycle %0.4f", lowest_update_rate);
+    $display("FIGURE test_miss_rate %0.4f", highest_test_miss_rate);
+    $display("FIGURE update_miss_rate %0.4f", highest_update_miss_rate);
 
-    // warm up with the misses on
-    absent_per_ten_thousand = int'(miss_percent * 100.0);
-    wait_cycles(500);
-
-    // measure a steady window
-    register_read(REG_TESTS, tests_start);
-    register_read(REG_MISSES, misses_start);
-
-    // open and close the window between edges, so that it counts exactly 20000 of them
-    @(negedge core_clk);
-    window_active = 1;
-    $display("INFO cycle %0d: steady window of 20000 cycles starts", cycle);
-    for (int i = 0; i < 10; i++) begin
-      wait_cycles(2000);
-      $display("INFO cycle %0d: window %0d tests %0d updates accepted, %0d and %0d to absent lines", cycle, window_tests, window_updates,
-               window_absent_tests, window_absent_updates);
-    end
-    @(negedge core_clk);
-    window_active = 0;
-    register_read(REG_TESTS, tests_end);
-    register_read(REG_MISSES, misses_end);
+    // Drain and check memory. Writes answered after 100 cycles with one write of each ID
+    // outstanding make the flush of the dirty lines take tens of thousands of cycles.
+    workload_load = 0;
     absent_per_ten_thousand = 0;
-    test_rate = real'(window_tests) / real'(window_cycles);
-    update_rate = real'(window_updates) / real'(window_cycles);
-    test_miss_rate = real'(misses_end - misses_start) / real'(tests_end - tests_start);
-    update_miss_rate = real'(window_absent_updates) / real'(window_updates);
-    $display("INFO cycle %0d: window of %0d cycles, %0d tests, %0d updates, %0d tests and %0d updates to absent lines, counters %0d tests %0d misses",
-             cycle, window_cycles, window_tests, window_updates, window_absent_tests, window_absent_updates, tests_end - tests_start,
-             misses_end - misses_start);
-    $display("FIGURE quad_tests_per_cycle %0.4f", test_rate);
-    $display("FIGURE updates_per_cycle %0.4f", update_rate);
-    $display("FIGURE test_miss_rate %0.4f", test_miss_rate);
-    $display("FIGURE update_miss_rate %0.4f", update_miss_rate);
-
-    // check the scheduler's bound on miss rates
-    if (test_miss_rate + update_miss_rate / 4.0 >= 0.25) begin
-      report_error(cycle, $sformatf("miss rates of the workload %0.4f and %0.4f are outside the scheduler's bound", test_miss_rate, update_miss_rate));
-    end
-
-    // Drain and check memory. With writes answered after 100 cycles and one write of each ID
-    // outstanding, the flush of some 700 dirty lines takes about 17,000 cycles.
     stop_traffic();
+    model.strict_enabled = 0;
+    workload_running = 0;
     check_counters("workload");
-    flush_and_compare("workload", 4000);
+    flush_and_compare("workload", 8000);
   endtask
 
   // measure the latency of each bank
@@ -3167,6 +3490,7 @@ module hiz_cache_tb;
     cycle_limit = 0;
     foreach (parts[i]) begin
       case (parts[i])
+        "workload": cycle_limit += 400000;
         "commands": cycle_limit += 150000;
         "second_read", "fabric_abandon": cycle_limit += 120000;
         default: cycle_limit += 60000;

@@ -87,7 +87,6 @@ module hiz_bank
   logic [FILL_ID_W-1:0]   fill_id;
 
   // Scheduler
-  logic                        test_blocked;
   logic                        update_blocked;
   logic [1:0]                  updates_in_flight;
   logic                        merge_room;
@@ -314,8 +313,7 @@ module hiz_bank
   assign fill_line = fill_head[KEY_W +: LINE_W];
   assign fill_id = fill_head[KEY_W+LINE_W +: FILL_ID_W];
 
-  // Hold back tests and updates to the set of a waiting fill
-  assign test_blocked = fill_active && test_head[SET_W-1:0] == lock_set;
+  // Hold back updates to the set of a waiting fill
   assign update_blocked = fill_active && update_head[SET_W-1:0] == lock_set;
 
   // Count updates that may still take a merge entry, because the free count lags by one edge
@@ -325,7 +323,7 @@ module hiz_bank
 
   // Hold a test while an update to its quad is queued, so it never passes an earlier update
   assign update_ready = update_head_valid && !command_active && !update_blocked && merge_room;
-  assign test_ready = test_head_valid && !command_active && !update_queued_for_test && !test_blocked;
+  assign test_ready = test_head_valid && !command_active && !update_queued_for_test;
   assign writeback_urgent = merge_writeback_valid && (merge_free_count <= MERGE_COUNT_W'(2) || fill_waiting);
 
   // Pick one operation a cycle
@@ -680,17 +678,19 @@ module hiz_bank
   end
 
   // Control fills
-  assign set_in_flight = (issue_valid && issue_key[SET_W-1:0] == fill_set)
-                      || (access_valid && access_key[SET_W-1:0] == fill_set)
-                      || (compare_valid && compare_key[SET_W-1:0] == fill_set)
-                      || (select_busy && select_set == fill_set);
+  // Wait for updates, write-backs and fills of the set, but not for tests, which change nothing and
+  // would otherwise hold a fill back for as long as they keep coming.
+  assign set_in_flight = (issue_valid && issue_op != OP_TEST && issue_key[SET_W-1:0] == fill_set)
+                      || (access_valid && access_op != OP_TEST && access_key[SET_W-1:0] == fill_set)
+                      || (compare_valid && !compare_test && compare_key[SET_W-1:0] == fill_set)
+                      || (select_busy && !select_valid && select_set == fill_set);
 
   hiz_fill_control u_fill_control (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
     .head_valid      (fill_head_valid),
     .head_set        (fill_set),
-    .issue_valid     (issue_valid),
+    .issue_valid     (issue_valid && issue_op != OP_TEST),
     .issue_set       (issue_key[SET_W-1:0]),
     .set_valid       (scan_valid),
     .set_dirty       (scan_dirty),

@@ -21,6 +21,10 @@ module hiz_miss_queue
   localparam int SLOTS = 2;
   localparam int CREDIT_W = $clog2(TOP_MISS_DEPTH + 1);
 
+  // A test loaded into the issue register before a fill's write reaches this queue up to three
+  // cycles after the fill's confirmation.
+  localparam int STALE_CYCLES = 3;
+
   logic [SLOTS-1:0]    slot_valid;
   logic [SLOTS-1:0][KEY_W-1:0]    slot_key;
   logic [SLOTS-1:0]    slot_ready;
@@ -32,6 +36,9 @@ module hiz_miss_queue
   logic                entry_ready;
   logic                send;
   logic [KEY_W-1:0]    send_key;
+  logic [KEY_W-1:0]    confirmed_key;
+  logic [1:0]          confirmed_age;
+  logic                test_miss_stale;
 
   // Send nothing while a fill is confirmed, so no miss for its line can follow the confirmation
   assign entry_ready = entry_miss_valid && !confirm_valid;
@@ -47,9 +54,29 @@ module hiz_miss_queue
   assign slot_send = entry_ready ? '0 : (slot_ready & (~slot_ready + 1'b1));
   assign send_key = entry_ready ? entry_miss_key : (slot_send[0] ? slot_key[0] : slot_key[1]);
 
+  // Remember the last confirmed line
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      confirmed_age <= '0;
+    end else if (confirm_valid) begin
+      confirmed_age <= 2'(STALE_CYCLES);
+    end else if (confirmed_age != '0) begin
+      confirmed_age <= confirmed_age - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (confirm_valid) begin
+      confirmed_key <= confirm_key;
+    end
+  end
+
+  // Drop a test miss for a line just confirmed, which its fill has already written
+  assign test_miss_stale = (confirm_valid && test_miss_key == confirm_key) || (confirmed_age != '0 && test_miss_key == confirmed_key);
+
   // Drop a test miss when both slots are taken
   assign slot_free = ~slot_valid;
-  assign slot_fill = (test_miss_valid && slot_same == '0) ? (slot_free & (~slot_free + 1'b1)) : '0;
+  assign slot_fill = (test_miss_valid && !test_miss_stale && slot_same == '0) ? (slot_free & (~slot_free + 1'b1)) : '0;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot_update
     always_ff @(posedge clk) begin
@@ -92,7 +119,6 @@ module hiz_miss_queue
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(credit_return && !send && credits == CREDIT_W'(TOP_MISS_DEPTH)));
-      assert (!(test_miss_valid && confirm_valid && test_miss_key == confirm_key));
     end
   end
 
