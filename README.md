@@ -20,20 +20,8 @@ Flat timing fails: setup -31 ps at SS on 460 endpoints, from the top's reset syn
 the partitions, and hold -1 ps at FF on 2 endpoints inside two partitions. Every other project check passed. Every miss is listed in
 `signoff/pending` with its figure.
 
-That run mends the top's failures of a clean checkout of ac0fdca, whose routing check found 344,
-2,430 and 867 corner-to-corner spacing markers on M2, M3 and M4, whose DRC and LVS found 10 wires
-of the database missing from the GDS, and whose clock check found port registers up to 54.9 ps
-from the mean arrival at SS against 45.5 ps. It had two causes:
-
-* The threshold swap stage wrote its database after extracting the routed wires in the same
-  session, and extraction drops the detailed router's patches. The wires are now extracted in a
-  session of their own (cbaa2b9). The routing, DRC and LVS checks pass in the fourteenth run.
-* The tree stage left two clock gates' port registers late: the AXI write gate's registers sat
-  below a gated tree three levels deep, and the configuration read data's gate hung on a leaf
-  134 um away. The tree stage now hangs a gate on its nearest leaf when its own is far, and taps a
-  late port-register gate higher (c7a627f). The gate delays after the tree and at global route
-  keep each port register 10 ps inside its window (cbaa2b9). In the fourteenth run the worst port
-  register is 32.6 ps from the mean.
+The failures of a clean checkout of ac0fdca, which that run mends, are recorded in "Sign-off from a
+clean checkout", fourteenth run, section Failures of ac0fdca.
 
 Status:
 
