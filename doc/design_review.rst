@@ -47,9 +47,11 @@ sign-off") with the current mesh and passes.
        the new line. A test just ahead of its own line's fill can also install
        that line in two ways.
      - high
-     - A fill locks its set and waits while any access to the set is between
-       issue and forwarding. A fill of a line already present is dropped, and a
-       tracker entry is held until the bank confirms the fill.
+     - A fill locks its set against updates and waits while any update,
+       write-back or fill of the set is between issue and forwarding. Tests to
+       the set issue during the fill, and a test miss for a line that the bank
+       has just confirmed is dropped. A fill of a line already present is
+       dropped, and a tracker entry is held until the bank confirms the fill.
      - same_set, with an assertion that the tag compare never matches two ways
    * - DR-4
      - A merge entry writes back and is freed after a second update to the line
@@ -124,7 +126,7 @@ sign-off") with the current mesh and passes.
        latency is 9 of 11 cycles, and these paths may use LVT and SLVT within the
        cap.
      - report_checks at SS after synthesis and after placement, at
-       ``MERGE_DEPTH`` 4 (the value set)
+       ``MERGE_DEPTH`` 5 (the value set)
    * - DR-12
      - A mirrored copy cannot put pins on M4 and M6 on the top's tracks at once,
        because the two layers need its edge on different grids.

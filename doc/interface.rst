@@ -467,10 +467,10 @@ req_data               in     63      {port, tag, pzmax, pzmin, mask, key}
 req_credit             out    1
 rsp_valid              out    1       result, no backpressure
 rsp_data               out    18      {hit, port, verdict, tag}
-upd_valid              in     1       update, queue depth 4
+upd_valid              in     1       update, queue depth 3
 upd_data               in     142     {bounds, mask, key}
 upd_credit             out    1
-fill_valid             in     1       fill, queue depth 2
+fill_valid             in     1       fill, queue depth 1
 fill_data              in     150     {id, line, key}
 fill_credit            out    1
 fill_done_valid        out    1       the fill of tracking entry id is written
@@ -490,8 +490,11 @@ cfg_idle               out    1       no operation is queued or in flight
 
 The bank answers every test. A test whose line is absent answers ambiguous with
 ``hit`` clear, and the bank sends its key on ``miss_`` if a place is free in its
-own miss queue, else it drops the request. An update whose line is absent keeps
-its bounds in a merge-buffer entry and always sends its key. When the bank
+own miss queue, else it drops the request. It also drops the request when it has
+confirmed the fill of that line in the same cycle or in the three cycles before,
+because the test read the line's set before the fill's write. An update whose
+line is absent keeps its bounds in a merge-buffer entry and always sends its
+key. When the bank
 writes a fill, it deletes its own queued misses for that line, then sends
 ``fill_done`` with the fill's id. The top deletes any miss from that bank for
 that line that still waits ahead of the miss tracker, so that a miss from before

@@ -113,6 +113,8 @@ issue order                                above
 no update is lost                          pipeline, invariant whenever the bank is idle
 a fill read issues within 4 edges of       pipeline, bounded-progress invariant
 waiting for its set
+no miss is sent for a line the bank holds  pipeline, assertion when the miss register passes a
+                                           miss to the tracker
 every request is eventually answered       both, Rumur deadlock detection and a liveness
                                            property that every state can drain to idle
 =========================================  =========================================================
@@ -126,8 +128,8 @@ The figures are from the run of ``make model`` on one thread that is recorded as
 ===================  ===========  ============  ========  ======
 Model                States       Rules fired   Time (s)  Result
 ===================  ===========  ============  ========  ======
-messages             2,643,142    13,288,293    148       pass
-bank pipeline        972,846      3,313,883     76        pass
+messages             2,643,142    13,288,293    142       pass
+bank pipeline        1,340,111    4,606,103     77        pass
 ===================  ===========  ============  ========  ======
 
 Each variant with one rule switch cleared finds its counterexample:
@@ -139,13 +141,14 @@ TOP_DELETES_STALE_MISS          no second read of a line the bank holds   117,19
 FREE_ON_WRITE_RESPONSE          no read of an unacknowledged line         1,595,190   29
 SEARCH_EVICT_QUEUE              no read of an unacknowledged line         1,557,091   27
 WRITE_IN_AGE_ORDER              newest copy outside                       2,070,999   43
-FILL_WAITS_FOR_LOOKUPS          merge entry points at its own way         254,191     24
-FILL_BLOCKS_NEW_ACCESS          fill read within 4 edges                  48,372      11
-VICTIM_SKIPS_MERGES             no update lost                            378,204     30
-VICTIM_SKIPS_FILLS              no update lost                            159,120     20
-ENTRY_KEPT_FOR_WINDOW           test sees no older copy                   129,497     19
-MERGE_REARMS_WRITE              no update lost                            154,497     20
-TEST_WAITS_FOR_UPDATE           test sees no older copy                   65,360      16
+FILL_WAITS_FOR_UPDATES          merge entry points at its own way         408,784     24
+FILL_BLOCKS_NEW_UPDATES         fill read within 4 edges                  46,178      11
+VICTIM_SKIPS_MERGES             no update lost                            563,605     29
+VICTIM_SKIPS_FILLS              no update lost                            316,397     20
+ENTRY_KEPT_FOR_WINDOW           test sees no older copy                   256,081     19
+MERGE_REARMS_WRITE              no update lost                            295,027     20
+TEST_WAITS_FOR_UPDATE           test sees no older copy                   76,529      13
+STALE_TEST_MISS_DROPPED         no miss for a line the bank holds         71,225      13
 ==============================  ========================================  ==========  =====
 
 Known hazards
@@ -163,15 +166,18 @@ to two ways of one set                      tag word and the state is in flops. 
 writes and reads of one line reordering     prevented by freeing an eviction-buffer entry only at its B
 on AXI4                                     beat and by one write per AWID, but only with the two added
                                             rules on the eviction queue search and the write order
-a fill racing lookups in its set            prevented by the fill lock (FILL_WAITS_FOR_LOOKUPS)
+a fill racing updates in its set            prevented by the fill's wait (FILL_WAITS_FOR_UPDATES)
 a merge entry lost between search and       prevented by the search window, but only with the added rule
 write-back                                  that a merge after the write-back issue writes again
 an update to a line not cached dropped      prevented: the waiting entry is merged at the fill write
 a miss from before a fill starting a        prevented by the top's deletion of stale misses at
 second read after the fill was confirmed    ``fill_done`` (TOP_DELETES_STALE_MISS)
-steady tests to one quad starving the       prevented by blocking new lookups of the set while a fill
-quad's fill                                 waits (FILL_BLOCKS_NEW_ACCESS); the fill read issues within
-                                            4 edges
+steady tests or updates to one set          prevented, because a fill does not wait for tests and holds
+starving a fill of that set                 back new updates of the set while it waits
+                                            (FILL_BLOCKS_NEW_UPDATES); the fill read issues within 4
+                                            edges
+a test that read its set before the fill    prevented by dropping a test miss for a line confirmed at
+of its line starting a second read          that edge or the next three (STALE_TEST_MISS_DROPPED)
 ==========================================  ============================================================
 
 Counterexamples against the specification
@@ -237,12 +243,17 @@ Decisions made in the models
 The plan and the interface leave these points open. The models take the
 choices below, and the RTL must take the same or state its own.
 
-* The fill lock counts only lookups (tests and updates) between issue and
-  forwarding. Write-backs and fill writes do not hold it, and write-backs may
-  issue while a fill waits. Without that, a fill whose every way has a pending
-  merge could never choose a victim.
-* Once a fill waits, no new test or update to its set issues until its write
-  issues. The fill then waits at most 4 edges for its read.
+* A fill waits only for updates between issue and forwarding. Tests, write-backs
+  and fill writes do not hold it, and write-backs may issue while a fill waits.
+  Without that, a fill whose every way has a pending merge could never choose a
+  victim. The RTL also waits for write-backs and fills of the set, which only
+  delays the fill.
+* Once a fill waits, no new update to its set issues until its write issues.
+  Tests to the set issue as usual. The fill then waits at most 4 edges for its
+  read.
+* A test miss for the line of a fill confirmed at that edge or at one of the
+  next three edges is dropped, because the test read the set before the fill's
+  write.
 * One fill is in progress per bank. The next fill leaves the fill queue at the
   edge at which the previous fill's write issues.
 * The victim is chosen when the fill read issues, from the state flops: an

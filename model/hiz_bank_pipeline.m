@@ -55,6 +55,8 @@ type
     need: data_t;
     tag: array [way_t] of line_t;
     data: array [way_t] of data_t;
+    -- the valid flops, read with the SRAMs, because a fill write may land behind a test
+    valid: array [way_t] of boolean;
   end;
 
   -- tag compare and merge search, edge 5
@@ -547,6 +549,7 @@ procedure clock_edge(credit: boolean);
       next4.need := s3.need;
       next4.tag := tag_sram;
       next4.data := data_sram;
+      next4.valid := valid;
     case OP_WRITEBACK:
       data_sram[s3.way] := s3.data;
       next4.kind := OP_WRITEBACK;
@@ -570,7 +573,7 @@ procedure clock_edge(credit: boolean);
       next5.need := s4.need;
       next5.hit := false;
       for w: way_t do
-        if valid[w] & s4.tag[w] = s4.line then
+        if s4.valid[w] & s4.tag[w] = s4.line then
           assert !next5.hit "tag compare matches two ways";
           next5.hit := true;
           next5.data := s4.data[w];
@@ -604,7 +607,7 @@ procedure clock_edge(credit: boolean);
         if next5.hit then
           entry[chosen].state := ENTRY_LOADING;
           for w: way_t do
-            if valid[w] & s4.tag[w] = s4.line then
+            if s4.valid[w] & s4.tag[w] = s4.line then
               entry[chosen].way := w;
             end;
           end;

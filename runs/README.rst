@@ -121,6 +121,8 @@ top run 26 (make signoff, 1f817a0)      final database  -37.0     -43.8     +3.0
 top run 27 (make signoff, cbaa2b9)      global route    -10.2     n/a       +7.9    0         n/a    n/a             Sign-off from a clean checkout
 top run 28 (make signoff, c7a627f)      global route    -13.6     n/a       +8.0    0         n/a    n/a             Sign-off from a clean checkout
 top run 28, routed and signed off       sign-off        +8.8      0         +6.3    0         0      6,141           Sign-off from a clean checkout
+bench, sustained rate trials            RTL bench       n/a       n/a       n/a     n/a       n/a    n/a             Sustained rate at 2% and 4% of
+                                                                                                                      misses
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The routed-repair trials of top runs 15 and 19 and top trial 2 give the repair's

@@ -34,3 +34,32 @@ the protocol models, and the RTL follows them. The bench's ``models`` run passes
 The models leave out resets, error responses, the commands and the quiet point,
 more than one bank and one set, the full sizes of the buffers, and the verdicts.
 "Periclase-HIZ protocol models" gives the details.
+
+Fill lock narrowed to updates
+-----------------------------
+
+The bank no longer holds tests for a fill's lock (section Throughput of the
+specification). The pipeline model was changed to match: a fill waits only for
+updates in flight and holds back only new updates of its set, tests issue during
+the fill, and the valid flops are read with the SRAMs. The first run of the
+changed model stopped at a read of an undefined tag, because the tag compare still
+took the valid flops at the compare edge while a fill write had landed behind the
+test; reading them with the SRAMs, as the RTL does, closed it. A test that read the
+set before the fill's write could then send a miss for the filled line, which the
+new assertion "miss sent for a line that the bank holds" reports when the rule
+that drops such a miss (``STALE_TEST_MISS_DROPPED``) is cleared.
+
+``make model`` on one thread, with every rule switch set and then each cleared:
+
+=================  ==========  ============  ======  ======
+Model              States      Rules fired   Time    Result
+=================  ==========  ============  ======  ======
+messages           2,643,142   13,288,293    142 s   pass
+bank pipeline      1,340,111   4,606,103     77 s    pass
+=================  ==========  ============  ======  ======
+
+Every cleared switch found its counterexample, the new one after 71,225 states in
+13 steps. No bench case is known to reach a stale test miss: with the drop removed
+from the RTL, every bench run still passes, including the ``same_set`` sweep of a
+test one cycle before its own fill, which counts the reads of the filled line. The
+rule is therefore checked by the model alone.

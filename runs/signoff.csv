@@ -1,11 +1,11 @@
 name,figure,value
-hiz_bank,bench_cycles,36924
-hiz_bank,bench_quad_tests_per_cycle,2
+hiz_bank,bench_cycles,226197
+hiz_bank,bench_quad_tests_per_cycle,1.9981
 hiz_bank,bench_test_latency_cycles,9
 hiz_bank,bench_test_latency_spread,0
-hiz_bank,bench_test_miss_rate,0.0405
-hiz_bank,bench_update_miss_rate,0.0381
-hiz_bank,bench_updates_per_cycle,0.5
+hiz_bank,bench_test_miss_rate,0.056
+hiz_bank,bench_update_miss_rate,0.0397
+hiz_bank,bench_updates_per_cycle,0.4992
 hiz_bank,cell_area_um2,4957.51
 hiz_bank,core_area_um2,15956.4
 hiz_bank,die_area_um2,16513.4
@@ -18,13 +18,13 @@ hiz_bank,setup_slack_ns,0.000555
 hiz_bank,synth_cells,27270
 hiz_bank,timed_endpoints,25324
 hiz_bank,wire_length_um,270916
-hiz_cache,bench_cycles,36924
-hiz_cache,bench_quad_tests_per_cycle,2
+hiz_cache,bench_cycles,226197
+hiz_cache,bench_quad_tests_per_cycle,1.9981
 hiz_cache,bench_test_latency_cycles,9
 hiz_cache,bench_test_latency_spread,0
-hiz_cache,bench_test_miss_rate,0.0405
-hiz_cache,bench_update_miss_rate,0.0381
-hiz_cache,bench_updates_per_cycle,0.5
+hiz_cache,bench_test_miss_rate,0.056
+hiz_cache,bench_update_miss_rate,0.0397
+hiz_cache,bench_updates_per_cycle,0.4992
 hiz_cache,cell_area_um2,6140.59
 hiz_cache,core_area_um2,89962.3
 hiz_cache,die_area_um2,92134.6

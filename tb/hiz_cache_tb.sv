@@ -2169,6 +2169,12 @@ module hiz_cache_tb;
       wait_drained(400);
       wait_filled(fill_line, 200);
       wait_cycles(30);
+
+      // A test that read the set just before the fill's write misses, but must not read the line again
+      if (memory_knobs.reads_of_quad[fill_line] != 1) begin
+        report_error(cycle, $sformatf("quad %05h read %0d times around its fill (offset %0d)", fill_line,
+                                      memory_knobs.reads_of_quad[fill_line], offset));
+      end
       lines.push_back(fill_line);
       test_quads(lines);
       update_quads(lines);

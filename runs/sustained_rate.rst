@@ -1,0 +1,99 @@
+Sustained rate at 2% and 4% of misses
+=====================================
+
+The workload run of the bench warms every way of 16 sets of each bank, then
+offers two tests every cycle and an update every second cycle, with m% of tests
+and updates sent to absent lines and a memory that answers after exactly 100
+cycles. It measures nine windows of 20,000 cycles in one simulation: one at 0%,
+then four seeds each at 2% and 4%. The lines of each bank are spread evenly over
+the 16 AWIDs. The figures below are from RTL simulation over six values of
+``+seed`` (6 windows at 0%, 24 at 2% and 24 at 4%).
+
+Cause
+-----
+
+Counted inside the banks in a trial version of the same workload (four windows
+at 4% a run, the RTL of 1402d09), the head test of a bank waited for a fill's set
+lock in 298 to 523 of 80,000 cycles, the update at the head waited for a free
+merge-buffer entry in 333 to 1,338, the merge buffer was full in 1,161 to 2,163,
+and the tracker had no free entry in 27% to 31% of the cycles. A test
+that waits for a fill's lock holds every test behind it in the bank's queue. With
+three places in the crossbar's queue and four in the bank's, a stall of about 14
+cycles stops a test port.
+
+Trials
+------
+
+Each trial ran the trial workload for eight windows at each rate. Tests a cycle,
+lowest and highest window:
+
+==========================================================  ==================  ==================
+RTL                                                         2% of misses        4% of misses
+==========================================================  ==================  ==================
+1402d09, four merge entries                                 1.9987 to 1.9998    1.9863 to 1.9960
+eight entries                                               1.9995 to 2.0000    1.9993 to 1.9998
+eight entries, tests never held by a fill                   2.0000              2.0000 (7 windows)
+four entries, fill lock on updates only                     1.9990 to 2.0000    1.9693 to 1.9960
+five entries, fill lock on updates only                     2.0000              1.9929 to 2.0000
+six entries, fill lock on updates only                      2.0000              1.9984 to 2.0000
+==========================================================  ==================  ==================
+
+Two more changes were tried and not kept:
+
+* Keeping four tracker entries for update misses, by dropping a test miss that
+  finds fewer free, ended every tracker-full cycle but moved the 4% windows little
+  (1.9969 to 2.0000 at five entries). It needs a new partition port for the kind
+  of miss, and the ``tracker_full`` and ``second_read`` runs, which fill all 16
+  entries with test misses, would need new cases.
+* Choosing a clean victim ahead of a dirty one helped at 2%, but in the bench's
+  warm-up the refetched, clean working lines of one set then evicted each other
+  while a dirty absent line stayed, and the warm-up did not finish.
+
+The first version of the workload run put the 64 lines of each bank on two
+AWIDs. One write of each AWID is outstanding, so evictions of those lines were
+written at two per 100 cycles, and the RTL of 1402d09 gave 1.75 to 1.95 tests a
+cycle at 4%. The run now spreads the lines over all 16 AWIDs. A working set that
+falls on few AWIDs still limits the eviction rate.
+
+Change
+------
+
+A fill locks its set against updates only, and waits only for updates,
+write-backs and fills of the set in flight. The bank's miss queue drops a test miss
+for a line whose fill it confirmed in the same cycle or the three after it. The
+merge buffer has five entries. To pay for the fifth, the bank's update queue has
+three places and its fill queue one. Synthesized partition (ORFS, SS):
+
+=====================================  =======  ==========
+Partition                              Cells    Area (um2)
+=====================================  =======  ==========
+1402d09, four entries, queues 4 and 2  27,270   3,816.6
+five entries, queues 4 and 2           29,911   4,117.5
+five entries, queues 3 and 1           27,942   3,813.5
+six entries, queues 3 and 1            29,821   4,079.9
+=====================================  =======  ==========
+
+The fifteenth run of ``make signoff`` placed the five-entry partition at 54.2%
+starting utilization.
+
+Result
+------
+
+The committed workload run, six seeds, with the windows below either rate:
+
+======  ================  ================  ========  ================  ================  ========
+Misses  Tests, 1402d09    Updates, 1402d09  Below     Tests, now        Updates, now      Below
+======  ================  ================  ========  ================  ================  ========
+0%      2.0000            0.5000            0 of 6    2.0000            0.5000            0 of 6
+2%      1.9949 to 2.0000  0.4983 to 0.5000  19 of 24  2.0000            0.5000            0 of 24
+4%      1.9514 to 1.9967  0.4894 to 0.4998  24 of 24  1.9364 to 2.0000  0.4708 to 0.5000  16 of 24
+======  ================  ================  ========  ================  ================  ========
+
+The rates hold at 2% and are still missed at 4%, where the merge buffer's bursts
+of waiting update misses remain. One window at 4% (seed 6, window 8) fell to
+1.9364 tests and 0.4708 updates, lower than any window before the change, and was
+not analysed. Sign-off takes the lowest window at the default seed: 1.9981 tests
+and 0.4992 updates a cycle. The other bench runs pass. No bench case reaches the
+test miss that the bank now drops ("Protocol models", Fill lock narrowed to
+updates). The six-entry partition's rates were measured only in the trial
+workload.

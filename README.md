@@ -10,7 +10,12 @@ tag SRAM and four data SRAMs.
 
 ![Top level, routed](runs/pictures/hiz_cache_routed.png)
 
-The design is not signed off. The latest build is the fourteenth run of `make signoff`, in a fresh
+The design is not signed off. The RTL of the bank partition changed after the layout below: a fill
+no longer holds tests to its set, and the merge buffer has five entries (section Throughput of the
+specification). The fifteenth run of `make signoff` builds both levels from it; until it is
+recorded, the layout figures below are those of the fourteenth run and the old RTL.
+
+The latest recorded build is the fourteenth run of `make signoff`, in a fresh
 clone at c7a627f with an empty HOME, on a machine whose build cache was empty, so both levels were
 built in it ("Sign-off from a clean checkout", fourteenth run). The partition gave SIGNOFF PASS. The
 top's sign-off in the run failed only on its pending row for slack, under which nothing failed any
@@ -29,7 +34,7 @@ Status:
   testbench with its mutant and coverage checks, the constraints of both modes, the partition's
   sign-off, the top's sign-off (fourteenth run, the second sign-off), and the clock insertion
   delay and skew across both levels.
-* Open: flat setup and hold, and the sustained rate with misses above 1%.
+* Open: flat setup and hold, and the sustained rate at 4% of misses (2% is met).
 
 ## Targets
 
@@ -37,8 +42,8 @@ Figures from the fourteenth run unless the row names another; the top's sign-off
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
-| Quad tests a cycle | at least 2.0 | 2.0000 in the bench (4% misses, 100-cycle memory, seed 1); 1.9872 to 1.9978 in three other seeds at 4%, 1.9604 to 1.9924 at 5%; 2.0000 in every seed up to 1% | no | bench run `workload`; sustained-rate sweep (section Throughput of the specification) |
-| Updates a cycle | at least 0.5 | 0.5000 in the bench; 0.4974 to 0.4992 in three other seeds at 4% | no | as above |
+| Quad tests a cycle | at least 2.0 | 1.9981 in the bench, its lowest window (4% misses, 100-cycle memory); over six seeds 2.0000 in every window at 0% and 2%, 1.9364 to 2.0000 at 4% with 16 of 24 windows below | no | bench run `workload`, RTL ("Sustained rate at 2% and 4% of misses") |
+| Updates a cycle | at least 0.5 | 0.4992 in the bench; over six seeds 0.5000 at 0% and 2%, 0.4708 to 0.5000 at 4% | no | as above |
 | Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles in every bank, spread 0 | yes | latency per bank script |
 | Setup at SS, partition | slack at least 0 | +0.6 ps (extracted) | yes | fourteenth run |
 | Hold at SS and FF, partition | slack at least 0 | +31.1 ps SS, +2.5 ps FF | yes | fourteenth run |
