@@ -373,9 +373,10 @@ The rates of the specification are therefore held at 2% of misses and missed in
 most windows at 4%. The lowest window falls 3.2% short in tests and 5.8% in
 updates, and the others fall at most 0.64% short. Sign-off takes the figures of the lowest window of the run at its default
 ``+seed``, 1.9981 tests and 0.4992 updates a cycle. The remaining cause is the
-bursts of waiting update misses in the merge buffer. A sixth entry would take the
-partition beyond its starting utilization inside the frozen outline (section
-Units).
+bursts of waiting update misses in the merge buffer, and in the lowest window
+also fills that held the updates of their sets for longer ("Sustained rate at 2%
+and 4% of misses" in the run records). A sixth entry would take the partition
+beyond its starting utilization inside the frozen outline (section Units).
 
 When at most two merge-buffer entries are free, write-backs take priority over new
 updates and tests, so two test ports aimed at one bank cannot stop the merges. The

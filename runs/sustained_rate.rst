@@ -91,8 +91,12 @@ Misses  Tests, 1402d09    Updates, 1402d09  Below     Tests, now        Updates,
 
 The rates hold at 2% and are still missed at 4%, where the merge buffer's bursts
 of waiting update misses remain. One window at 4% (seed 6, window 8) fell to
-1.9364 tests and 0.4708 updates, lower than any window before the change, and was
-not analysed. Sign-off takes the lowest window at the default seed: 1.9981 tests
+1.9364 tests and 0.4708 updates, lower than any window before the change. Counted
+inside the banks, its fills were active in 4,507 to 5,404 of the 20,000 cycles,
+against 2,900 to 3,550 in that seed's other 4% windows, and the update at the head
+of a bank waited for a fill's lock in 157 to 740 cycles, against 18 to 90. Why the
+fills took longer in that window, for example behind evictions of one AWID, was
+not examined. Sign-off takes the lowest window at the default seed: 1.9981 tests
 and 0.4992 updates a cycle. The other bench runs pass. No bench case reaches the
 test miss that the bank now drops ("Protocol models", Fill lock narrowed to
 updates). The six-entry partition's rates were measured only in the trial
