@@ -841,7 +841,8 @@ fabric_reset     fabric reset in mid-transfer, an access in the first cycle
 ahb_crossing     AHB write during a core reset, fabric reset one cycle into a
                  write, short core resets after an executed write
 same_set         updates to two ways of one set, an update and a fill one cycle
-                 apart on one set, a test one cycle before the fill of its line
+                 apart on one set, tests swept across the fill of their line,
+                 each filled line read once
 axi_order        evict, miss and re-evict of one line with the eviction buffer
                  nearly full, error responses on R and B
 merge            back-to-back updates with and without an idle gap, an update to

@@ -253,7 +253,8 @@ choices below, and the RTL must take the same or state its own.
   read.
 * A test miss for the line of a fill confirmed at that edge or at one of the
   next three edges is dropped, because the test read the set before the fill's
-  write.
+  write. The bench's ``same_set`` run sweeps a test across the fill of its line
+  and checks that the line is read once.
 * One fill is in progress per bank. The next fill leaves the fill queue at the
   edge at which the previous fill's write issues.
 * The victim is chosen when the fill read issues, from the state flops: an

@@ -59,7 +59,7 @@ bank pipeline      1,340,111   4,606,103     77 s    pass
 =================  ==========  ============  ======  ======
 
 Every cleared switch found its counterexample, the new one after 71,225 states in
-13 steps. No bench case is known to reach a stale test miss: with the drop removed
-from the RTL, every bench run still passes, including the ``same_set`` sweep of a
-test one cycle before its own fill, which counts the reads of the filled line. The
-rule is therefore checked by the model alone.
+13 steps. Its bench case is the ``same_set`` sweep of a test across the fill of
+its own line, which counts the reads of each filled line. Swept over ten offsets
+it never reached the stale miss. Swept over 24, it fails with the drop removed from
+the RTL (a second read of the line at offsets 11, 12 and 13) and passes with it.

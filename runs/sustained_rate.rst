@@ -97,7 +97,7 @@ against 2,900 to 3,550 in that seed's other 4% windows, and the update at the he
 of a bank waited for a fill's lock in 157 to 740 cycles, against 18 to 90. Why the
 fills took longer in that window, for example behind evictions of one AWID, was
 not examined. Sign-off takes the lowest window at the default seed: 1.9981 tests
-and 0.4992 updates a cycle. The other bench runs pass. No bench case reaches the
-test miss that the bank now drops ("Protocol models", Fill lock narrowed to
-updates). The six-entry partition's rates were measured only in the trial
+and 0.4992 updates a cycle. The other bench runs pass, and the ``same_set`` run
+reaches the test miss that the bank now drops ("Protocol models", Fill lock
+narrowed to updates). The six-entry partition's rates were measured only in the trial
 workload.

@@ -2153,8 +2153,10 @@ module hiz_cache_tb;
       foreach (lines[i]) everything.push_back(lines[i]);
     end
 
-    // fill a full set of dirty lines under updates and tests
-    for (int offset = 0; offset < 10; offset++) begin
+    // Fill a full set of dirty lines under updates and tests. The second test sweeps from well
+    // before the fill's write to just after it, where a test that read the set before the write
+    // misses on the line just filled.
+    for (int offset = 0; offset < 24; offset++) begin
       set_lines(offset % 4, 64 + offset, 1, 4, lines);
       fill_line = quad_of(2'(offset % 4), 10'd20, 8'(64 + offset));
       fill_quads(lines, 400);
