@@ -130,8 +130,10 @@ set repair_markers 0
 if {[dict size $rerouted] > 0} {
   for {set attempt 1} {1} {incr attempt} {
     set route_log $repair_reports/routed_repair_route_${repair_label}_$attempt.log
-    if {![catch {tee -file $route_log {detailed_route -output_drc $repair_reports/routed_repair_drc_$repair_label.rpt \
-      -droute_end_iter 64 -verbose 1}} message]} break
+    # Build the command as a list, because tee runs its argument without substituting variables
+    set route_command [list detailed_route -output_drc $repair_reports/routed_repair_drc_$repair_label.rpt \
+      -droute_end_iter 64 -verbose 1]
+    if {![catch {tee -file $route_log $route_command} message]} break
     set log [open $route_log]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
     close $log
