@@ -22,10 +22,11 @@ for item in "$@"; do
 done
 
 # Write the layer technology with every LEF
+# The generator needs only the standard library, so any Python 3 serves where PYTHON_EXE is not set.
 # KLayout finds the LEFs relative to the DEF's folder, so the technology names them by absolute path.
 mkdir -p "$work"
 cp "$platform/lef/asap7_tech_1x_201209.lef" "$work/klayout_tech.lef"
-"$PYTHON_EXE" "$FLOW_HOME/util/generate_klayout_tech.py" \
+"${PYTHON_EXE:-python3}" "$FLOW_HOME/util/generate_klayout_tech.py" \
   --template "$platform/KLayout/asap7.lyt" --output "$work/klayout.lyt" \
   --lef-files "$work/klayout_tech.lef" "$platform"/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef \
     "$platform"/lef/fakeram_256x128.lef "$platform"/lef/fakeram_256x64.lef "$platform"/lef/fakeregfile_64x64.lef \
