@@ -123,6 +123,8 @@ top run 28 (make signoff, c7a627f)      global route    -13.6     n/a       +8.0
 top run 28, routed and signed off       sign-off        +8.8      0         +6.3    0         0      6,141           Sign-off from a clean checkout
 bench, sustained rate trials            RTL bench       n/a       n/a       n/a     n/a       n/a    n/a             Sustained rate at 2% and 4% of
                                                                                                                       misses
+bank, fifteenth make signoff (56e2029)  sign-off        +1.1      0         -4.2    0         0      4,869           Sign-off from a clean checkout
+top run 29 (make signoff, 56e2029)      global route    -9.4      n/a       +8.0    0         n/a    n/a             Sign-off from a clean checkout
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The routed-repair trials of top runs 15 and 19 and top trial 2 give the repair's
