@@ -50,7 +50,6 @@ set repair_signal_layers M2-M7
 set repair_clock_layers M4-M7
 set repair_layer_adjustments {M2 0.5 M3 0.35 M4-M7 0.15}
 set repair_hold_margin_ps 5
-set repair_slew_margin_percent 0
 set repair_passes 10
 set repair_free_ports {scan_en test_mode}
 set repair_output $top_build/5_3_routed_repair_$repair_pass.odb

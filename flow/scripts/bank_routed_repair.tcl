@@ -23,18 +23,16 @@ if {$::env(REPAIR_STEP) eq "extract"} {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICG*}
 
 # Repair with the detailed router's settings of the partition
-# Hold is repaired with a small margin only, because every hold buffer needs a route, and in bank run 10 that
-# route stopped on DRT-1231 at three different scan-enable pins in three attempts. The 8 ps cover the gap between
-# this view and sign-off's at FF, 5.3 ps at the update input registers in the fifteenth run. The margin for flat
-# timing is given at the tree and global route stages.
+# Hold is repaired here only where it fails, because every hold buffer needs a route, and in bank run 10 that
+# route stopped on DRT-1231 at three different scan-enable pins in three attempts. The margin for flat timing
+# is given at the tree and global route stages.
 set repair_spef $repair_input.spef
 set repair_reports $bank_build/reports
 set repair_label $repair_pass
 set repair_signal_layers M2-M6
 set repair_clock_layers M4-M6
 set repair_layer_adjustments {M2-M3 0.3 M4-M6 0.15}
-set repair_hold_margin_ps 8
-set repair_slew_margin_percent 10
+set repair_hold_margin_ps 0
 set repair_passes 10
 set repair_free_ports {}
 set repair_output $bank_build/5_3_routed_repair_$repair_pass.odb

@@ -3,11 +3,11 @@
 # The level's stage script opens the routed database at both corners and sets: repair_spef (its extracted
 # wires), repair_reports, repair_label (the reports' suffix), repair_signal_layers, repair_clock_layers,
 # repair_layer_adjustments (the global router's, as layer and value pairs), repair_hold_margin_ps,
-# repair_slew_margin_percent, repair_passes, repair_free_ports (inputs whose case analysis repair_design lifts), repair_database (the routed
+# repair_passes, repair_free_ports (inputs whose case analysis repair_design lifts), repair_database (the routed
 # database that the session opened) and repair_output. The repair resizes and buffers with the extracted wires,
 # legalizes only the cells that it touched, routes their nets again and writes repair_output.
 foreach variable {repair_spef repair_reports repair_label repair_signal_layers repair_clock_layers repair_layer_adjustments
-  repair_hold_margin_ps repair_slew_margin_percent
+  repair_hold_margin_ps
   repair_passes repair_free_ports repair_database repair_output} {
   if {![info exists $variable]} { error "routed_repair.tcl needs $variable" }
 }
@@ -56,8 +56,7 @@ global_route -start_incremental
 if {[llength $repair_free_ports]} {
   unset_case_analysis [get_ports $repair_free_ports]
 }
-# Repair slew with a margin, because the incremental routes' estimate reads slews lower than the extracted wires
-repair_design -slew_margin $repair_slew_margin_percent
+repair_design
 foreach port $repair_free_ports {
   set_case_analysis 0 [get_ports $port]
 }

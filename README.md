@@ -13,9 +13,8 @@ tag SRAM and four data SRAMs.
 The design is not signed off. The RTL of the bank partition changed after the layout below: a fill
 no longer holds tests to its set, and the merge buffer has five entries (section Throughput of the
 specification). The fifteenth run of `make signoff` built the partition from it. Its sign-off
-failed on hold at FF (-4.2 ps on 37 endpoints) and on slew at FF (7 pins 1.5 ps over), and the
-partition's routed repair has since been given hold and slew margins that no full run has yet
-taken. The top of that run was not completed. The layout figures below are those of the
+failed on hold at FF (-4.2 ps on 37 endpoints) and on slew at FF (7 pins 1.5 ps over). A trial of hold
+and slew margins in the partition's routed repair left route markers and was not kept. The top of that run was not completed. The layout figures below are those of the
 fourteenth run and the RTL before the change, except where a row names the fifteenth run
 ("Sign-off from a clean checkout", fifteenth run).
 
