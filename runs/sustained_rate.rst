@@ -94,10 +94,63 @@ of waiting update misses remain. One window at 4% (seed 6, window 8) fell to
 1.9364 tests and 0.4708 updates, lower than any window before the change. Counted
 inside the banks, its fills were active in 4,507 to 5,404 of the 20,000 cycles,
 against 2,900 to 3,550 in that seed's other 4% windows, and the update at the head
-of a bank waited for a fill's lock in 157 to 740 cycles, against 18 to 90. Why the
-fills took longer in that window, for example behind evictions of one AWID, was
-not examined. Sign-off takes the lowest window at the default seed: 1.9981 tests
-and 0.4992 updates a cycle. The other bench runs pass, and the ``same_set`` run
+of a bank waited for a fill's lock in 157 to 740 cycles, against 18 to 90. The
+next section finds the cause in the eviction buffer's write order. The other bench runs pass, and the ``same_set`` run
 reaches the test miss that the bank now drops ("Protocol models", Fill lock
 narrowed to updates). The six-entry partition's rates were measured only in the trial
 workload.
+
+Eviction writes past a busy AWID
+--------------------------------
+
+The eviction buffer issued its writes strictly in the order in which it took the
+victims. A write's AWID is bits [3:0] of its quad address, and one write of each
+AWID may be outstanding, so whenever the oldest write's AWID was still in flight,
+every write behind it waited for that write's response, about 106 cycles. Counted
+in the workload run at seed 6 on the RTL of the table above:
+
+=====================================================  =================  ========
+Count over one 20,000-cycle window                     Windows 5 to 7     Window 8
+=====================================================  =================  ========
+cycles the oldest write waits for a busy AWID          10,829 to 13,111   16,804
+victims taken / writes sent                            718 to 746 /       855 / 796
+                                                       707 to 747
+eviction buffer occupancy, mean / highest (64 places)  7 to 8 / 23 to 27  42.8 / 64
+cycles a bank's misses wait behind its eviction queue  132 to 200         6,412
+cycles a bank fill waits for its eviction credit       0                  7,894
+cycles a tracker entry waits ready to send its fill    3.4 to 3.7         11.0
+=====================================================  =================  ========
+
+In window 8 victims came slightly faster than writes left, the buffer filled, and
+the eviction queues stayed occupied. The tracker then held those banks' misses,
+fills into dirty ways waited for eviction credit, the fill place of each bank
+stayed busy, fills held their sets' updates for longer, and the merge buffers and
+test queues filled.
+
+The eviction buffer now issues the oldest write whose AWID has no write
+outstanding, chosen a cycle ahead from registers. Writes of one AWID still leave
+in the order taken, so two writes of one line keep their order
+(``evict_same_line_write_order``). In the seed 6 workload run, 2,070 of 5,239
+writes passed an older waiting write, none of them a write of the same line, and
+up to 16 writes were outstanding against 11 before. The top's synthesis (ORFS,
+SS) grew from 32,458 cells and 4,598.4 um2 to 33,717 cells and 4,759.1 um2.
+
+The committed workload run, six seeds, with the windows below either rate:
+
+======  ================  ================  ========
+Misses  Tests a cycle     Updates a cycle   Below
+======  ================  ================  ========
+0%      2.0000            0.5000            0 of 6
+2%      2.0000            0.5000            0 of 24
+4%      1.9941 to 2.0000  0.4968 to 0.5000  16 of 24
+======  ================  ================  ========
+
+The collapse of seed 6, window 8 is gone (1.9998 tests and 0.4993 updates), and
+the lowest window is now seed 5, window 8, at 1.9941 tests and 0.4968 updates.
+The windows below the rates still number 16 of 24, and the lowest window at the
+default seed moved from 1.9981 tests and 0.4992 updates to 1.9971 and 0.4985. In
+these windows nearly every cycle in which a bank's test queue is full has a test
+at its head that waits behind a queued update to the same quad, and that update
+waits for merge room: about 4.4 of the 5 entries then wait for fills, each for
+125 to 135 cycles. The top cannot send update misses ahead of test misses,
+because the bank's miss port does not say which kind a miss is.

@@ -46,8 +46,8 @@ Figures from the fourteenth run unless the row names another; the top's sign-off
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
-| Quad tests a cycle | at least 2.0 | 1.9981 in the bench, its lowest window (4% misses, 100-cycle memory); over six seeds 2.0000 in every window at 0% and 2%, 1.9364 to 2.0000 at 4% with 16 of 24 windows below | no | bench run `workload`, RTL ("Sustained rate at 2% and 4% of misses") |
-| Updates a cycle | at least 0.5 | 0.4992 in the bench; over six seeds 0.5000 at 0% and 2%, 0.4708 to 0.5000 at 4% | no | as above |
+| Quad tests a cycle | at least 2.0 | 1.9971 in the bench, its lowest window (4% misses, 100-cycle memory); over six seeds 2.0000 in every window at 0% and 2%, 1.9941 to 2.0000 at 4% with 16 of 24 windows below | no | bench run `workload`, RTL ("Sustained rate at 2% and 4% of misses") |
+| Updates a cycle | at least 0.5 | 0.4985 in the bench; over six seeds 0.5000 at 0% and 2%, 0.4968 to 0.5000 at 4% | no | as above |
 | Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles in every bank, spread 0 | yes | latency per bank script |
 | Setup at SS, partition | slack at least 0 | +1.1 ps (extracted) | yes | fifteenth run |
 | Hold at SS and FF, partition | slack at least 0 | +10.0 ps SS, -4.2 ps FF on 37 endpoints | no | fifteenth run |
