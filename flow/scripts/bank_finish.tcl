@@ -21,6 +21,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $bank_build/final.spef
 read_spef $bank_build/final.spef
+align_port_budgets core_clk
 set timing $reports/final_timing.rpt
 report_tns > $timing
 report_worst_slack -max >> $timing

@@ -44,15 +44,49 @@ proc read_bank_corners {} {
 
 # Open a stage database after the clock tree, at both corners with propagated clocks
 # The SDC is read with the tree marked built, so that port budgets count from the registers' mean clock arrival.
-proc open_bank_routed_stage {odb} {
+proc open_bank_routed_stage {odb {spef ""}} {
   global platform_dir project_root
   read_db $odb
   read_bank_corners
+
+  # Read extracted wires ahead of the SDC, which chooses its budgets' reference register by the clock arrivals
+  # On the estimated wires the chosen register's fast arrival stood 5 ps after the extracted mean in bank run 15,
+  # so the input hold read 5 ps better here than at sign-off.
+  if {$spef ne ""} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  }
   set ::clock_tree_built 1
   read_bank_sdc $project_root/constraints/hiz_bank_func.sdc
   set_propagated_clock [all_clocks]
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+  align_port_budgets core_clk
+}
+
+# Tighten the port budgets by the reference register's offset from each corner's mean clock arrival
+# Sign-off reads one corner at a time and takes the register nearest that corner's mean. With both corners loaded,
+# the SDC takes one register for both, and wires extracted after the SDC move the means again.
+proc align_port_budgets {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set chosen [array names ::clock_arrival::chosen $name,*]
+  if {[llength $chosen] != 1} { error "align_port_budgets: [llength $chosen] reference registers for $name" }
+  set pin $::clock_arrival::chosen([lindex $chosen 0])
+  set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $name]
+  set late 0.0
+  set early 0.0
+  dict for {corner mean} $means {
+    set offset [sta::time_sta_ui [expr {[dict get $arrivals $corner] - $mean}]]
+    set late [expr {max($late, $offset)}]
+    set early [expr {max($early, -$offset)}]
+  }
+  set inputs [list {*}$::crossbar_inputs {*}$::memory_inputs {*}[get_ports {core_rst_n scan_in*}]]
+  set outputs [list {*}$::crossbar_outputs {*}$::memory_outputs {*}[get_ports scan_out*]]
+  set_input_delay {*}$::outside -min [expr {-$late}] $inputs
+  set_input_delay {*}$::outside -max [expr {$::input_arrival + $early}] $inputs
+  set_output_delay {*}$::outside -min [expr {-$early}] $outputs
+  set_output_delay {*}$::outside -max [expr {$::output_required + $late}] $outputs
+  puts [format "Port budgets: reference %s, %.1f ps after and %.1f ps before a corner's mean" [lindex $chosen 0] $late $early]
 }
 
 # Read the technology and cell LEFs

@@ -1,21 +1,19 @@
 # Timing repair on a routed database
 
-# The level's stage script opens the routed database at both corners and sets: repair_spef (its extracted
-# wires), repair_reports, repair_label (the reports' suffix), repair_signal_layers, repair_clock_layers,
+# The level's stage script opens the routed database at both corners, with its wires extracted in a session of
+# their own read ahead of the SDC, and sets: repair_reports, repair_label (the reports' suffix), repair_signal_layers, repair_clock_layers,
 # repair_layer_adjustments (the global router's, as layer and value pairs), repair_hold_margin_ps,
+# repair_slew_near_ps (the slew at the fast corner from which a net's far loads get a buffer of their own),
 # repair_passes, repair_free_ports (inputs whose case analysis repair_design lifts), repair_database (the routed
 # database that the session opened) and repair_output. The repair resizes and buffers with the extracted wires,
 # legalizes only the cells that it touched, routes their nets again and writes repair_output.
-foreach variable {repair_spef repair_reports repair_label repair_signal_layers repair_clock_layers repair_layer_adjustments
-  repair_hold_margin_ps
+foreach variable {repair_reports repair_label repair_signal_layers repair_clock_layers repair_layer_adjustments
+  repair_hold_margin_ps repair_slew_near_ps
   repair_passes repair_free_ports repair_database repair_output} {
   if {![info exists $variable]} { error "routed_repair.tcl needs $variable" }
 }
 set block [ord::get_db_block]
 
-# Read the routed wires, extracted in a session of their own because extraction drops the router's patches
-read_spef -corner slow $repair_spef
-read_spef -corner fast $repair_spef
 
 # Report the routed timing before repair
 proc repair_figures {label} {
@@ -66,16 +64,82 @@ foreach port $repair_free_ports {
 repair_timing -setup -sequence vt_swap -skip_last_gasp -max_passes $repair_passes
 repair_timing -setup -skip_last_gasp -max_passes $repair_passes
 repair_timing -hold -hold_margin $repair_hold_margin_ps -max_buffer_percent 5
+
+# Give the far loads of a net near its slew limit a buffer of their own
+# repair_design judges slew on the global router's estimate. On a routed net with many loads the extracted
+# wires slow the far pins' edges by up to 250 ps while the driver's edge stays fast, so those pins stay over the
+# limit after it. The new buffer stands at the far loads' centre and drives only them.
+proc split_far_loads {near_ps corner} {
+  set block [ord::get_db_block]
+  set_max_transition $near_ps [current_design]
+  tee -quiet -variable report [list report_check_types -max_slew -violators -corner $corner]
+  # Set a limit far above the Liberty's, which then binds again
+  set_max_transition 1e6 [current_design]
+  set nets {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  set count 0
+  foreach net_name [dict keys $nets] {
+    set net [$block findNet $net_name]
+    set far {}
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      if {[get_property $pin slew_max_rise] > 0.6 * $near_ps || [get_property $pin slew_max_fall] > 0.6 * $near_ps} {
+        lappend far $pin
+        lassign [$iterm getAvgXY] found px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+    }
+    if {[llength $far] < 2} continue
+    set microns [[$block getDb] getDbuPerMicron]
+    set location [list [expr {$x / [llength $far] / double($microns)}] [expr {$y / [llength $far] / double($microns)}]]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -net $net_name -load_pins $far -location $location \
+      -buffer_name split_$net_name -net_name split_$net_name
+    puts "Slew: $net_name, [llength $far] far loads moved to a buffer at $location"
+    incr count
+  }
+  return $count
+}
+set split_nets [split_far_loads $repair_slew_near_ps fast]
 set repair_result [repair_figures "Repaired, extracted wires on unchanged nets"]
 puts $timing $repair_result
 
 # Legalize the new, moved, resized and reconnected cells while every other cell stays where it is
+# A cell that only changed nets on some pins stays in place, and only those nets are routed again
+# Routing every net of such a cell also routes the clock net of each flop that gets a hold buffer. A trial on
+# bank run 15 that did so left 316 markers, mostly between clock nets and the rails.
 set touched {}
 set swapped 0
+set reconnected 0
+set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $placed $name] || [dict get $placed $name] ne [cell_state $inst]} {
+  if {![dict exists $placed $name]} {
     lappend touched $inst
+    continue
+  }
+  lassign [dict get $placed $name] master x y nets
+  lassign [cell_state $inst] new_master new_x new_y new_nets
+  if {$master ne $new_master || $x != $new_x || $y != $new_y} {
+    lappend touched $inst
+  } elseif {$nets ne $new_nets} {
+    incr reconnected
+    foreach net $nets new_net $new_nets {
+      if {$net ne $new_net} {
+        dict set changed_nets $net 1
+        dict set changed_nets $new_net 1
+      }
+    }
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     incr swapped
   }
@@ -112,13 +176,22 @@ proc unroute_cell {inst rerouted_name} {
   }
 }
 
-# Route every touched cell's nets again
+# Route every touched cell's nets again, and the changed nets of reconnected cells
 set rerouted {}
 foreach inst $touched {
   unroute_cell $inst rerouted
 }
-set summary [format "cells touched %d, threshold swaps in place %d, nets routed again %d" [llength $touched] $swapped \
-  [dict size $rerouted]]
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$name eq "" || $net eq "NULL" || [dict exists $rerouted $name]} continue
+  dict set rerouted $name 1
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set summary [format "cells touched %d, reconnected in place %d, threshold swaps in place %d, %s %d, %s %d" \
+  [llength $touched] $reconnected $swapped "nets split for slew" $split_nets "nets routed again" [dict size $rerouted]]
 puts "Repair: $summary"
 puts $timing $summary
 global_route -end_incremental
