@@ -217,3 +217,49 @@ arrival from which the port budgets and the other paths count. The slew misses
 now lie on long data nets, since the scan-enable nets are repaired at global
 route. The new clock slew misses (``u_test0.rsp_valid`` and 12 more) and the
 wider port-register skew were not studied in this run.
+
+Partition port budgets, far loads and changed nets
+--------------------------------------------------
+
+The fifteenth ``make signoff`` built a partition whose sign-off failed on hold at
+FF (-4.2 ps on 37 endpoints, ``upd_data`` into the update input register) and on
+slew at FF (7 pins at 321.5 ps), while the routed repair had read hold +0.4 ps and
+seven slew misses that it left. Three changes to the routed repair followed, each
+tried on a copy of that run's routed database (``5_2_route.odb``, with its
+extracted wires), with 8 threads.
+
+The SDC chooses the port budgets' reference register by clock arrival. The routed
+stages read the SDC before the extracted wires, so the choice was made on the
+estimated clock wires. With the extracted ones the chosen register
+(``u_test_queue.entries[10]``) stood 8.8 ps after the mean at SS and 5.2 ps after
+it at FF, whereas sign-off, one corner a session on its own extraction, chose a
+register at the mean. The routed repair now reads the extracted wires ahead of the
+SDC, and every routed stage measures the reference's offset from each corner's
+mean and tightens the budgets by the largest. Before repair, hold then read
+-7.9 ps instead of -2.9 ps, and the repair added 87 hold buffers.
+
+The seven slew pins were ``OR3x1`` inputs at the far end of ``net1753``, 70
+loads driven by a BUFx10. Extracted, the driver's edge was 74 ps and the loads'
+edges grew with distance to 321 ps, about 25 um away. ``repair_design`` judges slew
+on the router's estimate and left them. Each net with a load over 290 ps at FF now
+gets a BUFx8 at the centre of its loads over 174 ps, which drives only those
+loads. Six nets were split, with 30 to 54 loads each.
+
+A hold buffer or a split changes a net on some pins of cells that stay in place.
+Those cells are now left locked and only the changed nets are routed again. The
+trial of a hold margin in the fifteenth run's record had routed every net of such
+cells, clock nets of flops included, and left 316 markers.
+
+.. code-block:: text
+
+   Routed, extracted: setup -12.8 ps, hold -7.9 ps, setup TNS -466.3 ps, slew misses 11
+   Repaired, extracted wires on unchanged nets: setup 1.6 ps, hold 2.2 ps, setup TNS 0.0 ps, slew misses 0
+   cells touched 94, reconnected in place 421, threshold swaps in place 5, nets split for slew 6,
+   nets routed again 188
+   markers 0
+
+The route of the 188 nets took 32 min, and the second pass changed nothing
+(setup +1.1 ps, hold +2.1 ps). ``signoff run signoff/hiz_bank.toml --only
+slack,electrical`` on the finished partition passed both: setup +1.1 ps at SS,
+hold +2.8 ps, and no slew over its limit. The other checks were not run on this
+trial; the sixteenth ``make signoff`` builds the partition with these changes.
