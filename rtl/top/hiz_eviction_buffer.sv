@@ -196,18 +196,25 @@ module hiz_eviction_buffer
   logic [QUAD_ADDR_W-1:0] data_quad;
   logic                   data_consume;
 
+  // Take each slot's AWID from its quad address
+  logic [SLOTS-1:0][AXI_ID_W-1:0] slot_id;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot_id
+    assign slot_id[i] = slot_quad[i][AXI_ID_W-1:0];
+  end
+
   // Pick the next write one cycle ahead, from flops. The AWID that issues in this cycle
   // is masked here, because its busy flag is set only at the edge.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      issue_candidate[i] = slot_valid[i] && !slot_issued[i] && !id_busy[slot_quad[i][AXI_ID_W-1:0]]
-                           && !(select && slot_quad[i][AXI_ID_W-1:0] == issue_id);
+      issue_candidate[i] = slot_valid[i] && !slot_issued[i] && !id_busy[slot_id[i]]
+                           && !(select && slot_id[i] == issue_id);
       candidate_upper[i] = issue_candidate[i] && 6'(i) >= tail;
     end
     next_slot = candidate_upper != '0 ? lowest_set(candidate_upper) : lowest_set(issue_candidate);
     next_id = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      next_id |= slot_quad[i][AXI_ID_W-1:0] & {AXI_ID_W{next_slot == 6'(i)}};
+      next_id |= slot_id[i] & {AXI_ID_W{next_slot == 6'(i)}};
     end
   end
 
