@@ -154,3 +154,52 @@ at its head that waits behind a queued update to the same quad, and that update
 waits for merge room: about 4.4 of the 5 entries then wait for fills, each for
 125 to 135 cycles. The top cannot send update misses ahead of test misses,
 because the bank's miss port does not say which kind a miss is.
+
+Candidates for the remaining shortfall
+--------------------------------------
+
+Three changes were tried in RTL simulation on the RTL with the new eviction order,
+alone and combined, and none of them is in the design:
+
+* a: a bit on the bank's miss port that marks update misses, with the top's miss
+  queue and the tracker taking update misses first, and in some variants keeping
+  4 or 8 tracker entries for them;
+* b: the bank sends a test miss only while the top's miss queue for it is empty,
+  so an update miss waits behind one test miss at most;
+* c: a test held at the head of the bank's test queue by an update to its quad
+  steps aside into a register, so that the tests behind it can issue. It still
+  waits for every update to its quad that came before it.
+
+Counted on the RTL of the table above, an update miss holds its merge-buffer entry
+117 to 124 cycles: 2 to 4 in the bank's miss queue, 8 to 16 in the top's miss
+queue while the tracker is full (5,775 to 9,948 of 20,000 cycles), about 4 to the
+read request, 84 to 90 in memory, 5 to 6 to the fill's send and 10 to the bank's
+confirmation. With a and b the wait in the top's queue fell to 2 cycles and the
+tracker was full in at most 34 cycles. Six seeds (1 to 6), and for some builds
+six more (7 to 12):
+
+=========  ===============  ================  ===========  =====================
+Build      4% windows       Lowest 4% window  2% windows   Seeds 7 to 12, 4% and
+           below, seeds                       below        2% windows below
+           1 to 6
+=========  ===============  ================  ===========  =====================
+design     16 of 24         1.9941 / 0.4968   0 of 24      15 and 1
+b          15               1.9916 / 0.4971   0            17 and 1
+a          16               1.9966 / 0.4988   0            11 and 0
+a, b       13               1.9978 / 0.4985   0            not run
+a4, b      10               1.9981 / 0.4995   0            11 and 1
+c          19               1.9948 / 0.4978   0            13 and 1
+a, b, c    9                1.9982 / 0.4986   0            13 and 0
+a4, b, c   6                1.9987 / 0.4995   0            11 and 1
+=========  ===============  ================  ===========  =====================
+
+a4 keeps 4 tracker entries for update misses. With a reserve, test misses stop
+at 12 outstanding reads, so the ``tracker_full`` and ``second_read`` runs, which
+expect 16, fail; every other bench run passes on every build. The best build
+leaves 6 of 24 windows below the rates at seeds 1 to 6 and 11 of 24 at seeds 7 to
+12, so none of the three mends the rate at 4%. The bank with a, b and c
+synthesized to 28,017 cells and 3,853.4 um2 (+1.0%). In the windows still below,
+the merge buffer had either all five entries waiting for fills, or four waiting
+and the fifth taking one hit update every 8 cycles, which is the bank's update
+rate. The rate at 4% therefore needs more merge room, or update misses that do not
+hold a merge-buffer entry for the memory round trip.
