@@ -36,7 +36,7 @@ BANK_GLOBAL_ROUTE_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_global_route.tcl
 BANK_DETAIL_ROUTE_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_detail_route.tcl
 BANK_ROUTED_REPAIR_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_routed_repair.tcl $(BANK_SCRIPTS)/routed_repair.tcl \
   $(BANK_SCRIPTS)/apply_swaps.tcl
-BANK_FINISH_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_finish.tcl
+BANK_FINISH_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_finish.tcl $(BANK_SCRIPTS)/bank_clock_slew.tcl
 BANK_GDS_INPUTS := $(BANK_SCRIPTS)/stream_gds.sh
 BANK_VIEWS_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_views.tcl
 BANK_PICTURES_INPUTS := $(BANK_SETUP) $(BANK_SCRIPTS)/bank_pictures.tcl
@@ -106,10 +106,11 @@ $(BANK_BUILD)/5_3_routed_repair.odb: $(BANK_BUILD)/5_2_route.odb $(BANK_STAMPS)/
 	done
 	cp $(BANK_BUILD)/5_3_routed_repair_2.odb $@
 
-# Fill, final database, netlist, parasitics and GDS
+# Fill, final database, netlist, parasitics, clock slew at TT and GDS
 bank-final: $(BANK_BUILD)/final.gds
 $(BANK_BUILD)/final.odb: $(BANK_BUILD)/5_3_routed_repair.odb $(BANK_STAMPS)/finish.sha
 	$(call bank_stage,bank_finish)
+	$(call bank_stage,bank_clock_slew)
 $(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.odb $(BANK_STAMPS)/gds.sha
 	FLOW_HOME=$(FLOW_HOME) bash $(BANK_SCRIPTS)/stream_gds.sh hiz_bank $(BANK_BUILD)/final.def $(BANK_BUILD)/final.new.gds \
 	  $(BANK_BUILD)/klayout 2>&1 | tee $(BANK_BUILD)/logs/stream_gds.log; test $${PIPESTATUS[0]} -eq 0
