@@ -155,21 +155,22 @@ module hiz_eviction_buffer
     search_index = match_below != '0 ? highest_set(match_below) : highest_set(match_live);
   end
 
-  // Find the lowest set bit through a tree of two-way choices
-  function automatic logic [5:0] lowest_set(input logic [SLOTS-1:0] vector);
-    logic [SLOTS-1:0]      found;
-    logic [SLOTS-1:0][5:0] index;
+  // Find the lowest set bit and its slot's AWID through one tree of two-way choices
+  function automatic logic [AXI_ID_W+5:0] lowest_pick(input logic [SLOTS-1:0] vector,
+                                                      input logic [SLOTS-1:0][AXI_ID_W-1:0] ids);
+    logic [SLOTS-1:0]               found;
+    logic [SLOTS-1:0][AXI_ID_W+5:0] choice;
     for (int i = 0; i < SLOTS; i++) begin
       found[i] = vector[i];
-      index[i] = 6'(i);
+      choice[i] = {ids[i], 6'(i)};
     end
     for (int width = SLOTS / 2; width >= 1; width = width / 2) begin
       for (int i = 0; i < width; i++) begin
-        index[i] = found[2*i] ? index[2*i] : index[2*i+1];
+        choice[i] = found[2*i] ? choice[2*i] : choice[2*i+1];
         found[i] = found[2*i] || found[2*i+1];
       end
     end
-    return index[0];
+    return choice[0];
   endfunction
 
   // Issue the oldest write whose AWID is free. A write of a busy AWID does not hold back
@@ -182,6 +183,13 @@ module hiz_eviction_buffer
   logic [QUAD_ADDR_W-1:0] lookup_quad;
   logic [SLOTS-1:0]       issue_candidate;
   logic [SLOTS-1:0]       candidate_upper;
+  logic [SLOTS-1:0]       issued_candidate;
+  logic [SLOTS-1:0]       issued_upper;
+  logic [5:0]             held_slot;
+  logic [AXI_ID_W-1:0]    held_id;
+  logic [5:0]             issued_slot;
+  logic [AXI_ID_W-1:0]    issued_id;
+  logic                   next_valid;
   logic [5:0]             next_slot;
   logic [AXI_ID_W-1:0]    next_id;
   logic                   pick_valid;
@@ -203,26 +211,31 @@ module hiz_eviction_buffer
     assign slot_id[i] = slot_quad[i][AXI_ID_W-1:0];
   end
 
-  // Pick the next write one cycle ahead, from flops. The AWID that issues in this cycle
-  // is masked here, because its busy flag is set only at the edge.
+  // Pick the next write one cycle ahead, from flops, once for each outcome of this cycle's select
+  // The AWID that issues in this cycle is busy only from the edge on, so the pick taken on a
+  // select leaves out the current pick's AWID. The select then only chooses between the two.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      issue_candidate[i] = slot_valid[i] && !slot_issued[i] && !id_busy[slot_id[i]]
-                           && !(select && slot_id[i] == issue_id);
+      issue_candidate[i] = slot_valid[i] && !slot_issued[i] && !id_busy[slot_id[i]];
+      issued_candidate[i] = issue_candidate[i] && !(pick_valid && slot_id[i] == issue_id);
       candidate_upper[i] = issue_candidate[i] && 6'(i) >= tail;
+      issued_upper[i] = issued_candidate[i] && 6'(i) >= tail;
     end
-    next_slot = candidate_upper != '0 ? lowest_set(candidate_upper) : lowest_set(issue_candidate);
-    next_id = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      next_id |= slot_id[i] & {AXI_ID_W{next_slot == 6'(i)}};
-    end
+    {held_id, held_slot} = candidate_upper != '0 ? lowest_pick(candidate_upper, slot_id)
+                                                 : lowest_pick(issue_candidate, slot_id);
+    {issued_id, issued_slot} = issued_upper != '0 ? lowest_pick(issued_upper, slot_id)
+                                                  : lowest_pick(issued_candidate, slot_id);
   end
+
+  assign next_valid = select ? issued_candidate != '0 : issue_candidate != '0;
+  assign next_slot = select ? issued_slot : held_slot;
+  assign next_id = select ? issued_id : held_id;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= issue_candidate != '0;
+      pick_valid <= next_valid;
     end
   end
 
