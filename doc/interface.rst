@@ -262,8 +262,7 @@ axi_bresp          in     2
 At most 16 reads are outstanding, one for each miss-tracking entry, and their
 data may return in any order. A write's address and data are issued together,
 and at most one write of each AWID is outstanding, so two writes of one line are
-always ordered. Writes of different AWIDs leave in any order. A read may pass a
-write. The cache never reads a line whose
+always ordered. A read may pass a write. The cache never reads a line whose
 write has not been acknowledged, because such a line is served from the eviction
 buffer. ``axi_rready`` and ``axi_bready`` are low during reset and rise in the
 second cycle after reset ends.

@@ -193,9 +193,7 @@ miss from before the fill therefore cannot start a second read.
 An eviction-buffer entry is freed only by its write response. All writes of a
 line use the AWID taken from its quad address, and only one write for each AWID
 is outstanding. Two writes of one line therefore complete in order, and a line is
-not read from memory while its write is still outstanding. The buffer issues the
-oldest write whose AWID has no write outstanding, so a write that waits for its
-AWID does not hold back the writes of other AWIDs behind it.
+not read from memory while its write is still outstanding.
 
 Rules from the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,25 +366,27 @@ Misses     Tests a cycle       Updates a cycle     Windows below the rates
 =========  ==================  ==================  =======================
 0%         2.0000              0.5000              0 of 6
 2%         2.0000              0.5000              0 of 24
-4%         1.9941 to 2.0000    0.4968 to 0.5000    16 of 24
+4%         1.9364 to 2.0000    0.4708 to 0.5000    16 of 24
 =========  ==================  ==================  =======================
 
 The rates of the specification are therefore held at 2% of misses and missed in
-most windows at 4%, by at most 0.30% in tests and 0.64% in updates. Sign-off takes
-the figures of the lowest window of the run at its default ``+seed``, 1.9971 tests
-and 0.4985 updates a cycle. The remaining cause is the bursts of waiting update
-misses in the merge buffer ("Sustained rate at 2% and 4% of misses" in the run
-records). A sixth entry would take the partition beyond its starting utilization
-inside the frozen outline (section Units). The top cannot send update misses to
-memory ahead of test misses, because the bank's miss port does not say which kind
-a miss is.
+most windows at 4%. The lowest window falls 3.2% short in tests and 5.8% in
+updates, and the others fall at most 0.64% short. Sign-off takes the figures of
+the lowest window of the run at its default ``+seed``, 1.9981 tests and 0.4992
+updates a cycle. The remaining cause is the bursts of waiting update misses in
+the merge buffer ("Sustained rate at 2% and 4% of misses" in the run records). A
+sixth entry would take the partition beyond its starting utilization inside the
+frozen outline (section Units). The top cannot send update misses to memory ahead
+of test misses, because the bank's miss port does not say which kind a miss is.
 
-Evictions must leave the eviction buffer as fast as the fills bring victims in.
-When the buffer issued its writes strictly in the order taken, a write whose AWID
-was still outstanding held every later write for a memory round trip. In one 4%
-window the buffer then filled, the eviction queues stopped the banks' misses, and
-the window fell to 1.9364 tests and 0.4708 updates a cycle. Writes of other AWIDs
-now pass a waiting write.
+The lowest window has a second cause. The eviction buffer issues its writes in
+the order taken, so a write whose AWID is still outstanding holds every later
+write for a memory round trip. In that window the buffer filled, the eviction
+queues stopped the banks' misses, and fills held their sets' updates for longer.
+Issuing the oldest write whose AWID is free mends that window (1.9998 tests and
+0.4993 updates) in RTL simulation, but its 64-place choice added 1,300 to 4,400
+cells to the top, and the top of neither version reached a routed database
+("Sign-off from a clean checkout", sixteenth run).
 
 When at most two merge-buffer entries are free, write-backs take priority over new
 updates and tests, so two test ports aimed at one bank cannot stop the merges. The

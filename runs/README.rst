@@ -125,6 +125,11 @@ bench, sustained rate trials            RTL bench       n/a       n/a       n/a 
                                                                                                                       misses
 bank, fifteenth make signoff (56e2029)  sign-off        +1.1      0         -4.2    0         0      4,869           Sign-off from a clean checkout
 top run 29 (make signoff, 56e2029)      global route    -9.4      n/a       +8.0    0         n/a    n/a             Sign-off from a clean checkout
+bank trial (repair on run 15 routed)    routed repair   +1.1      0         +2.8    0         0      n/a             Repairs at global route and on the
+                                                                                                                      routed database
+bank, sixteenth make signoff (929b617)  sign-off        +3.9      0         +4.7    0         0      4,867           Sign-off from a clean checkout
+top run 30 (make signoff, ba9f02e)      tree repair     -58.9     n/a       +9.9    n/a       n/a    n/a             Sign-off from a clean checkout
+top run 31 (make signoff, 929b617)      global route    -1249.7   n/a       +8.0    0         n/a    n/a             Sign-off from a clean checkout
 ======================================  ==============  ========  ========  ======  ========  =====  ==============  =========================================
 
 The routed-repair trials of top runs 15 and 19 and top trial 2 give the repair's

@@ -1,23 +1,23 @@
 name,figure,value
-hiz_bank,bench_cycles,226197
-hiz_bank,bench_quad_tests_per_cycle,1.9981
+hiz_bank,bench_cycles,211629
+hiz_bank,bench_quad_tests_per_cycle,1.9971
 hiz_bank,bench_test_latency_cycles,9
 hiz_bank,bench_test_latency_spread,0
-hiz_bank,bench_test_miss_rate,0.056
-hiz_bank,bench_update_miss_rate,0.0397
-hiz_bank,bench_updates_per_cycle,0.4992
-hiz_bank,cell_area_um2,4868.98
+hiz_bank,bench_test_miss_rate,0.058
+hiz_bank,bench_update_miss_rate,0.042
+hiz_bank,bench_updates_per_cycle,0.4985
+hiz_bank,cell_area_um2,4867.37
 hiz_bank,core_area_um2,15956.4
 hiz_bank,die_area_um2,16513.4
 hiz_bank,excepted_endpoints,0
 hiz_bank,exceptions,4
-hiz_bank,hold_slack_ns,-0.004245
+hiz_bank,hold_slack_ns,0.004723
 hiz_bank,period_ns,0.909
-hiz_bank,power_mw,42.1286
-hiz_bank,setup_slack_ns,0.001084
+hiz_bank,power_mw,42.5065
+hiz_bank,setup_slack_ns,0.003949
 hiz_bank,synth_cells,27942
 hiz_bank,timed_endpoints,24842
-hiz_bank,wire_length_um,272149
+hiz_bank,wire_length_um,272712
 hiz_cache,bench_cycles,226197
 hiz_cache,bench_quad_tests_per_cycle,1.9981
 hiz_cache,bench_test_latency_cycles,9

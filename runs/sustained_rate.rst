@@ -127,15 +127,15 @@ fills into dirty ways waited for eviction credit, the fill place of each bank
 stayed busy, fills held their sets' updates for longer, and the merge buffers and
 test queues filled.
 
-The eviction buffer now issues the oldest write whose AWID has no write
-outstanding, chosen a cycle ahead from registers. Writes of one AWID still leave
-in the order taken, so two writes of one line keep their order
-(``evict_same_line_write_order``). In the seed 6 workload run, 2,070 of 5,239
+A version of the eviction buffer that issues the oldest write whose AWID has no
+write outstanding, chosen a cycle ahead from registers, was tried and is not in
+the design. Writes of one AWID still left in the order taken, so two writes of
+one line kept their order (``evict_same_line_write_order``). In the seed 6 workload run, 2,070 of 5,239
 writes passed an older waiting write, none of them a write of the same line, and
 up to 16 writes were outstanding against 11 before. The top's synthesis (ORFS,
 SS) grew from 32,458 cells and 4,598.4 um2 to 33,717 cells and 4,759.1 um2.
 
-The committed workload run, six seeds, with the windows below either rate:
+The workload run with that version, six seeds, with the windows below either rate:
 
 ======  ================  ================  ========
 Misses  Tests a cycle     Updates a cycle   Below
@@ -145,21 +145,30 @@ Misses  Tests a cycle     Updates a cycle   Below
 4%      1.9941 to 2.0000  0.4968 to 0.5000  16 of 24
 ======  ================  ================  ========
 
-The collapse of seed 6, window 8 is gone (1.9998 tests and 0.4993 updates), and
-the lowest window is now seed 5, window 8, at 1.9941 tests and 0.4968 updates.
-The windows below the rates still number 16 of 24, and the lowest window at the
-default seed moved from 1.9981 tests and 0.4992 updates to 1.9971 and 0.4985. In
-these windows nearly every cycle in which a bank's test queue is full has a test
+With it the collapse of seed 6, window 8 was gone (1.9998 tests and 0.4993
+updates), and the lowest window was seed 5, window 8, at 1.9941 tests and 0.4968
+updates. The windows below the rates still numbered 16 of 24, and the lowest
+window at the default seed moved from 1.9981 tests and 0.4992 updates to 1.9971
+and 0.4985. In these windows nearly every cycle in which a bank's test queue is full has a test
 at its head that waits behind a queued update to the same quad, and that update
 waits for merge room: about 4.4 of the 5 entries then wait for fills, each for
 125 to 135 cycles. The top cannot send update misses ahead of test misses,
 because the bank's miss port does not say which kind a miss is.
 
+In the sixteenth ``make signoff`` the top did not reach a routed database with
+either form of the choice ("Sign-off from a clean checkout", sixteenth run). With
+the select masking the candidates, the choice's path read -50.3 ps after the
+tree repair. With a choice made for both outcomes of the select, the top
+synthesized to 36,894 cells against 32,458 with the in-order buffer, and its
+global route stage read -1,607 ps on long nets and stopped when 20 of its repair
+buffers found no legal place (DPL-0036). The eviction buffer was therefore put
+back to issuing in the order taken, and the seed 6 window is again the lowest.
+
 Candidates for the remaining shortfall
 --------------------------------------
 
-Three changes were tried in RTL simulation on the RTL with the new eviction order,
-alone and combined, and none of them is in the design:
+Three changes were tried in RTL simulation on the RTL with the eviction order of
+the last section, alone and combined, and none of them is in the design:
 
 * a: a bit on the bank's miss port that marks update misses, with the top's miss
   queue and the tracker taking update misses first, and in some variants keeping

@@ -155,46 +155,18 @@ module hiz_eviction_buffer
     search_index = match_below != '0 ? highest_set(match_below) : highest_set(match_live);
   end
 
-  // Find the lowest set bit and its slot's AWID through one tree of two-way choices
-  function automatic logic [AXI_ID_W+5:0] lowest_pick(input logic [SLOTS-1:0] vector,
-                                                      input logic [SLOTS-1:0][AXI_ID_W-1:0] ids);
-    logic [SLOTS-1:0]               found;
-    logic [SLOTS-1:0][AXI_ID_W+5:0] choice;
-    for (int i = 0; i < SLOTS; i++) begin
-      found[i] = vector[i];
-      choice[i] = {ids[i], 6'(i)};
-    end
-    for (int width = SLOTS / 2; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        choice[i] = found[2*i] ? choice[2*i] : choice[2*i+1];
-        found[i] = found[2*i] || found[2*i+1];
-      end
-    end
-    return choice[0];
-  endfunction
-
-  // Issue the oldest write whose AWID is free. A write of a busy AWID does not hold back
-  // the writes behind it, because each blocked head would otherwise stall the queue for a
-  // whole memory round trip. Writes of one AWID still leave in the order taken, so two
-  // writes of one line keep their order.
+  // Issue writes in allocation order, so that two writes of one line keep their order
+  logic [5:0]             issue_pointer;
   logic                   error_pending;
   logic [5:0]             error_slot;
   logic [5:0]             lookup_slot;
   logic [QUAD_ADDR_W-1:0] lookup_quad;
-  logic [SLOTS-1:0]       issue_candidate;
-  logic [SLOTS-1:0]       candidate_upper;
-  logic [SLOTS-1:0]       issued_candidate;
-  logic [SLOTS-1:0]       issued_upper;
-  logic [5:0]             held_slot;
-  logic [AXI_ID_W-1:0]    held_id;
-  logic [5:0]             issued_slot;
-  logic [AXI_ID_W-1:0]    issued_id;
-  logic                   next_valid;
-  logic [5:0]             next_slot;
-  logic [AXI_ID_W-1:0]    next_id;
-  logic                   pick_valid;
-  logic [5:0]             pick_slot;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [QUAD_ADDR_W-1:0] issue_quad;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [AXI_ID_W-1:0]    issue_id;
+  logic                   head_ready;
+  logic                   head_skip;
   logic                   select;
   logic                   stage_valid;
   logic [5:0]             stage_slot;
@@ -204,48 +176,8 @@ module hiz_eviction_buffer
   logic [QUAD_ADDR_W-1:0] data_quad;
   logic                   data_consume;
 
-  // Take each slot's AWID from its quad address
-  logic [SLOTS-1:0][AXI_ID_W-1:0] slot_id;
-
-  for (genvar i = 0; i < SLOTS; i++) begin : g_slot_id
-    assign slot_id[i] = slot_quad[i][AXI_ID_W-1:0];
-  end
-
-  // Pick the next write one cycle ahead, from flops, once for each outcome of this cycle's select
-  // The AWID that issues in this cycle is busy only from the edge on, so the pick taken on a
-  // select leaves out the current pick's AWID. The select then only chooses between the two.
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      issue_candidate[i] = slot_valid[i] && !slot_issued[i] && !id_busy[slot_id[i]];
-      issued_candidate[i] = issue_candidate[i] && !(pick_valid && slot_id[i] == issue_id);
-      candidate_upper[i] = issue_candidate[i] && 6'(i) >= tail;
-      issued_upper[i] = issued_candidate[i] && 6'(i) >= tail;
-    end
-    {held_id, held_slot} = candidate_upper != '0 ? lowest_pick(candidate_upper, slot_id)
-                                                 : lowest_pick(issue_candidate, slot_id);
-    {issued_id, issued_slot} = issued_upper != '0 ? lowest_pick(issued_upper, slot_id)
-                                                  : lowest_pick(issued_candidate, slot_id);
-  end
-
-  assign next_valid = select ? issued_candidate != '0 : issue_candidate != '0;
-  assign next_slot = select ? issued_slot : held_slot;
-  assign next_id = select ? issued_id : held_id;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      pick_valid <= 1'b0;
-    end else begin
-      pick_valid <= next_valid;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    pick_slot <= next_slot;
-    issue_id <= next_id;
-  end
-
-  // Share the address lookup between the picked slot and the error report
-  assign lookup_slot = error_pending ? error_slot : pick_slot;
+  // Share the address lookup between the issue pointer and the error report
+  assign lookup_slot = error_pending ? error_slot : issue_pointer;
   always_comb begin
     lookup_quad = '0;
     for (int i = 0; i < SLOTS; i++) begin
@@ -253,15 +185,36 @@ module hiz_eviction_buffer
     end
   end
 
+  // Look up the head's ID on the issue pointer alone
+  // The select then waits for neither the error slot nor the shared lookup, whose multiplexer put the error
+  // register on the path to a clock gate's enable. While an error is pending the select is low, so both lookups
+  // agree whenever the ID is used.
+  always_comb begin
+    issue_quad = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      issue_quad |= slot_quad[i] & {QUAD_ADDR_W{issue_pointer == 6'(i)}};
+    end
+  end
+  assign issue_id = issue_quad[AXI_ID_W-1:0];
+
+  // Step over slots that the tail skipped
+  assign head_ready = slot_valid[issue_pointer] && !slot_issued[issue_pointer];
+  assign head_skip = !slot_valid[issue_pointer] && issue_pointer != tail;
+
   assign data_consume = data_valid && write_accept;
   assign stage_advance = stage_valid && (!data_valid || data_consume);
-  assign select = pick_valid && !error_pending && !write_hold && (!stage_valid || stage_advance);
+  assign select = head_ready && !id_busy[issue_id] && !error_pending && !write_hold
+                  && (!stage_valid || stage_advance);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      issue_pointer <= '0;
       stage_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
+      if (select || head_skip) begin
+        issue_pointer <= issue_pointer + 6'd1;
+      end
       if (select) begin
         stage_valid <= 1'b1;
       end else if (stage_advance) begin
@@ -277,7 +230,7 @@ module hiz_eviction_buffer
 
   always_ff @(posedge core_clk) begin
     if (select) begin
-      stage_slot <= pick_slot;
+      stage_slot <= issue_pointer;
       stage_quad <= lookup_quad;
     end
     if (stage_advance) begin
@@ -327,8 +280,8 @@ module hiz_eviction_buffer
       slot_issued[tail] <= 1'b0;
     end
     if (select) begin
-      slot_issued[pick_slot] <= 1'b1;
-      id_slot[issue_id] <= pick_slot;
+      slot_issued[issue_pointer] <= 1'b1;
+      id_slot[issue_id] <= issue_pointer;
     end
     if (response_accept) begin
       error_slot <= response_slot;
@@ -373,8 +326,7 @@ module hiz_eviction_buffer
   always_ff @(posedge core_clk) begin
     if (rst_n) begin
       a_fill_read_alone: assert (!(fill_read_valid && (stage_valid || data_valid)));
-      a_pick_unissued: assert (!(select && (!slot_valid[pick_slot] || slot_issued[pick_slot] || id_busy[issue_id])));
-      a_pick_id: assert (!(select && issue_id != lookup_quad[AXI_ID_W-1:0]));
+      a_pointer_on_unissued: assert (!(slot_valid[issue_pointer] && slot_issued[issue_pointer] && issue_pointer != tail));
       a_posted_busy: assert (!(address_posted_valid && !id_busy[address_posted_id]));
     end
   end

@@ -10,23 +10,23 @@ tag SRAM and four data SRAMs.
 
 ![Top level, routed](runs/pictures/hiz_cache_routed.png)
 
-The design is not signed off. The RTL of the bank partition changed after the layout below: a fill
-no longer holds tests to its set, and the merge buffer has five entries (section Throughput of the
-specification). The fifteenth run of `make signoff` built the partition from it. Its sign-off
-failed on hold at FF (-4.2 ps on 37 endpoints) and on slew at FF (7 pins 1.5 ps over). A trial of hold
-and slew margins in the partition's routed repair left route markers and was not kept. The top of that run was not completed. The layout figures below are those of the
-fourteenth run and the RTL before the change, except where a row names the fifteenth run
-("Sign-off from a clean checkout", fifteenth run).
+The design is not signed off. The sixteenth run of `make signoff`, in a fresh clone with an empty
+HOME, built the partition on the current RTL, and its sign-off gave SIGNOFF PASS with 27 checks
+passed: setup +3.9 ps at SS, hold +4.7 ps at FF, clock slew 58.3 ps at TT. Its bench checks,
+which simulate the whole cache, ran with the trial eviction buffer below in the top. The top of that run was
+built on a trial eviction buffer that issued the oldest write with a free AWID, and its global route
+stage stopped (setup -1,607 ps on long nets, then DPL-0036). The eviction buffer was put back to the
+in-order write issue that the fourteenth and fifteenth runs built, so the top of the current RTL has
+no layout yet. The top's figures below are those of the fourteenth run, whose partition had the RTL
+before the sustained-rate change ("Sign-off from a clean checkout", sixteenth run).
 
-The latest recorded build is the fourteenth run of `make signoff`, in a fresh
-clone at c7a627f with an empty HOME, on a machine whose build cache was empty, so both levels were
-built in it ("Sign-off from a clean checkout", fourteenth run). The partition gave SIGNOFF PASS. The
-top's sign-off in the run failed only on its pending row for slack, under which nothing failed any
-more: setup +8.8 ps at SS and hold +6.3 ps at FF. The row was removed (8f481ce) and the top's
-sign-off was run again on the same build, with `--record`: SIGNOFF PASS, 28 checks passed.
-Flat timing fails: setup -31 ps at SS on 460 endpoints, from the top's reset synchronizer into
-the partitions, and hold -1 ps at FF on 2 endpoints inside two partitions. Every other project check passed. Every miss is listed in
-`signoff/pending` with its figure.
+In the fourteenth run, in a fresh clone at c7a627f with an empty HOME, both levels were built and
+the partition gave SIGNOFF PASS. The top's sign-off failed only on its pending row for slack, under
+which nothing failed any more: setup +8.8 ps at SS and hold +6.3 ps at FF. The row was removed
+(8f481ce) and the top's sign-off was run again on the same build, with `--record`: SIGNOFF PASS, 28
+checks passed. Flat timing fails: setup -31 ps at SS on 460 endpoints, from the top's reset
+synchronizer into the partitions, and hold -1 ps at FF on 2 endpoints inside two partitions. Every
+miss is listed in `signoff/pending` with its figure.
 
 The failures of a clean checkout of ac0fdca, which that run mends, are recorded in "Sign-off from a
 clean checkout", fourteenth run, section Failures of ac0fdca.
@@ -34,40 +34,40 @@ clean checkout", fourteenth run, section Failures of ac0fdca.
 Status:
 
 * Closed: the specification and its review, the protocol models, the RTL of both levels, the
-  testbench with its mutant and coverage checks, the constraints of both modes, the top's sign-off
-  on the RTL before the sustained-rate change (fourteenth run), and the clock insertion
-  delay and skew across both levels.
-* Open: the partition's sign-off on the new RTL (hold and slew at FF), the top's build and
-  sign-off on it, flat setup and hold, and the sustained rate at 4% of misses (2% is met).
+  testbench with its mutant and coverage checks, the constraints of both modes, the partition's
+  sign-off on the current RTL (sixteenth run), the top's sign-off on the RTL before the
+  sustained-rate change (fourteenth run), and the clock insertion delay and skew across both levels.
+* Open: the top's build and sign-off on the current RTL, flat setup and hold, and the sustained
+  rate at 4% of misses (2% is met).
 
 ## Targets
 
-Figures from the fourteenth run unless the row names another; the top's sign-off figures are from its first sign-off in that run, which the second repeats on the same build.
+Figures from the fourteenth run unless the row names another; the top's sign-off figures are from its first sign-off in that run, which the second repeats on the same build. Partition rows are from the sixteenth run.
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
-| Quad tests a cycle | at least 2.0 | 1.9971 in the bench, its lowest window (4% misses, 100-cycle memory); over six seeds 2.0000 in every window at 0% and 2%, 1.9941 to 2.0000 at 4% with 16 of 24 windows below | no | bench run `workload`, RTL ("Sustained rate at 2% and 4% of misses") |
-| Updates a cycle | at least 0.5 | 0.4985 in the bench; over six seeds 0.5000 at 0% and 2%, 0.4968 to 0.5000 at 4% | no | as above |
+| Quad tests a cycle | at least 2.0 | 1.9981 in the bench, its lowest window (4% misses, 100-cycle memory); over six seeds 2.0000 in every window at 0% and 2%, 1.9364 to 2.0000 at 4% with 16 of 24 windows below | no | bench run `workload`, RTL ("Sustained rate at 2% and 4% of misses") |
+| Updates a cycle | at least 0.5 | 0.4992 in the bench; over six seeds 0.5000 at 0% and 2%, 0.4708 to 0.5000 at 4% | no | as above |
 | Tile test latency, every bank | at most 11 cycles, spread 0 | 9 cycles in every bank, spread 0 | yes | latency per bank script |
-| Setup at SS, partition | slack at least 0 | +1.1 ps (extracted) | yes | fifteenth run |
-| Hold at SS and FF, partition | slack at least 0 | +10.0 ps SS, -4.2 ps FF on 37 endpoints | no | fifteenth run |
-| Signal slew, partition | at most 320 ps at FF | 321.5 ps on 7 pins | no | fifteenth run |
-| Clock slew, partition | at most 60 ps at TT | 38.0 ps | yes | fifteenth run |
+| Setup at SS, partition | slack at least 0 | +3.9 ps (extracted) | yes | sixteenth run |
+| Hold at SS and FF, partition | slack at least 0 | +12.5 ps SS, +4.7 ps FF, in both modes | yes | sixteenth run |
+| Signal slew, partition | at most 320 ps at FF | no pin over | yes | sixteenth run |
+| Clock slew, partition | at most 60 ps at TT | 58.3 ps | yes | sixteenth run |
 | Setup at SS, top | slack at least 0 | +8.8 ps (extracted) | yes | fourteenth run |
 | Hold at SS and FF, top | slack at least 0 | +15.6 ps SS, +6.3 ps FF, in both modes | yes | fourteenth run |
 | Flat timing, both levels | slack at least 0 | setup -31 ps SS on 460 endpoints, hold -1 ps FF on 2; shift mode meets both | no | flat timing script |
 | Clock insertion delay | at most 595 ps | 472.9 to 552.0 ps at SS | yes | flat timing script |
 | Skew across the hierarchy | at most 100 ps; port registers within 5% of the period (45.5 ps) of the mean | 79.2 ps flat; 59.8 ps at the top's registers and port-register skew 32.6 ps | yes | flat timing script and sign-off |
-| SLVT share | at most 35% | partition 11.6%, top 12.4% | yes | SLVT script |
-| Partition starting utilization | 54% | 54.2% inside the frozen outline | yes | utilization script, fifteenth run's placed partition |
+| SLVT share | at most 35% | partition 13.2% (sixteenth run), top 12.4% | yes | SLVT script |
+| Partition starting utilization | 54% | 54.2% inside the frozen outline | yes | utilization script, sixteenth run's placed partition |
 | Outline | die 149.904 x 110.160 um and 345.384 x 266.760 um | 16,513.4 um2 and 92,134.6 um2 as frozen | yes | sign-off goals and floorplan check |
 | Plain channels | at most 12 um | none wider (12 gaps) | yes | channel script |
 | Partition pins on top tracks | every pin | 2,288 of 2,288 | yes | pin track script |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | top 2.463% (fourteenth run), partition 0.207% | yes | fifteenth run |
-| Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,942 synthesized, 33,120 placed and routed | yes | fifteenth run |
+| Static IR drop | 3% (2.5% top, 0.5% partition) | top 2.463% (fourteenth run), partition 0.184% | yes | sixteenth run |
+| Partition cells | 22,000 planned; the limits hold 44,000, and sign-off 1.5 times that | 27,942 synthesized, 33,101 placed and routed | yes | sixteenth run |
 | Top cells | 16,000 planned; the limits hold 32,000, and sign-off 1.5 times that | 31,668 synthesized, 40,041 placed and routed | yes | fourteenth run |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90% in control, partition 96.7% and 100% | yes | fourteenth run |
-| Coverage | 90% of lines and branches | top 99.7% and 99.5%, partition 99.6% and 99.6% | yes | fourteenth run |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 100% and 90% in control, partition 96.7% and 100% | yes | fourteenth run, partition sixteenth run |
+| Coverage | 90% of lines and branches | top 99.7% and 99.5%, partition 99.6% and 99.6% | yes | fourteenth run, partition sixteenth run |
 | Scan shift | every chain | the partition's 4 chains, and the 20 chains of the top with its partitions, shift | yes | scan shift script |
 | No control output unknown after reset | every control output | passes | yes | four-state script |
 | DRC and LVS | clean | both levels pass; the top's route ended with no marker | yes | fourteenth run |
